@@ -1,0 +1,527 @@
+.. ===========================================================================
+.. specification.rst : ACCB datasheet and implementation plan
+.. ===========================================================================
+
+==========================================================
+ACCB Slice-Partial Accumulation Buffer: Specification
+==========================================================
+
+1 Design
+========
+
+The accumulation buffer (ACCB) receives rows of 32 INT32 slice partial sums
+from an INT8 tensor array, adds each sum into a redundant 56-bit accumulator
+for its output element and shift class, and converts each finished 32 x 32
+tile to FP64. The chip carries 144 of these buffers, one per array. The block
+is built in ASAP7 for 1.125 GHz (period 888.8 ps) at SS, 0.63 V, 100 C, and is
+hardened in three levels.
+
+The levels are listed in the table below.
+
+=================  ==============  =====================  ==============================================
+Level              Module          Instances              Contents
+=================  ==============  =====================  ==============================================
+top                ``accb_top``    1                      input staging, tile sequencer, ring controller
+bank partition     ``accb_bank``   4 (``u_bank0`` to 3)   8 update lanes, arbiter, merge engine, 8 SRAMs
+drain partition    ``accb_drain``  1 (``u_drain``)        carry resolution, class combination, FP64 lanes
+=================  ==============  =====================  ==============================================
+
+Bank partition ``u_bank<b>`` owns output columns 8b to 8b+7. The four bank
+instances are identical and take no parameter override.
+
+The sizing parameter is ``DRAIN_LANES`` in ``accb_pkg``. The RTL supports 1
+and 2. The value 3 is not supported, because it needs 12 drain words per cycle
+against 8 on the drain buses and 3 results per cycle against 2 on the output.
+
+2 Function
+==========
+
+2.1 Accumulator format
+----------------------
+
+An accumulator holds seven 8-bit limbs and one pending carry per limb. Limb i
+has weight 2^(8i), and its pending carry has weight 2^(8i+8). The value is
+taken modulo 2^56 as two's complement, so the carry of limb 6 has no weight.
+The accumulator fills one 64-bit SRAM word as given in the table below.
+
+==========  =====================================================
+Bits        Field
+==========  =====================================================
+8i+7:8i     limb i (i = 0 to 6)
+56+i        pending carry of limb i (i = 0 to 6)
+63          always written as 0
+==========  =====================================================
+
+An update adds a 56-bit two's complement operand. For limb i, the lane forms
+limb_i + operand byte i + pending carry of limb (i-1), with no carry into
+limb 0. The sum is 9 bits wide. Its low 8 bits become the new limb, and its
+top bit becomes the new pending carry of limb i. No carry crosses a limb.
+
+The resolved value of a word is
+V = (sum of limb_i x 2^(8i) + sum over i = 0 to 5 of carry_i x 2^(8i+8)) mod 2^56,
+read as a signed 56-bit number.
+
+2.2 Tile and classes
+--------------------
+
+A tile is 32 output rows by 32 output columns. Operand slices are numbered 0
+to 6, least significant first, and a row of slice pair (i, j) has shift class
+k = i + j (0 to 12) with weight 2^(8k). For each slice pair in class order,
+the upstream sends each K-chunk as rows 0 to 31 in order. The last row of a
+tile carries ``arr_last``.
+
+The tile sequencer keeps the current class ``tile_class`` (0 after reset and
+after each drain). An accepted row is dropped and counted in ``PROTO_ERRORS``
+when any of these holds:
+
+* its class is below ``tile_class``;
+* its class is more than one above ``tile_class``;
+* its class is one above ``tile_class`` and ``arr_row`` is not 0;
+* its class is one above ``tile_class`` while a fold is unfinished;
+* its class is above 12.
+
+A row that is not dropped and whose class is one above ``tile_class`` raises
+``tile_class``. The last two rules keep a class change at a chunk boundary,
+where the fold stall of section 2.3 applies. ``arr_last`` ends the tile
+whether or not its row is dropped.
+
+Four classes can be live, in four slots per row (slot = class mod 4). Each
+bank keeps one live bit per row and slot (128 flops, shared by its eight
+columns). An update or injection sets the live bit of its row and slot, a fold
+read clears it, and the end of a drain clears all of them. An operation that
+reads a slot whose live bit is clear, and that no older operation in flight
+writes, reads zero.
+
+2.3 Fold
+--------
+
+The tile sequencer keeps the fold base ``fold_base``, the lowest live class.
+While ``tile_class`` - ``fold_base`` = 3 and ``tile_class`` is at most 11, a
+fold of class k = ``fold_base`` into class k+1 is pending. When all four banks
+report it done, ``fold_base`` rises by one. A 13-class tile therefore has 9
+folds, of classes 0 to 8.
+
+For each row r, in order 0 to 31, the merge engine of every bank:
+
+1. issues a fold read of (r, k) in all eight SRAMs;
+2. resolves each word to V (two pipeline stages), and splits it into the
+   quotient Q = V >> 8 (arithmetic, 48 bits) and the remainder R = V mod 256;
+3. writes R into byte (k mod 3) of the remainder file entry of (r, column),
+   and updates the entry's sticky bit S (cleared when k is below 3, else ORed
+   with whether the byte that R replaces was nonzero);
+4. issues an injection of (r, k+1), an update whose operand is Q sign-extended
+   to 56 bits, through the same lane pipeline as array updates.
+
+The remainder file holds 3 bytes and a sticky bit for each of the 256
+elements of a bank, in flops. The three newest fold remainders of each element
+are therefore kept, and the drain uses them, so an element keeps every bit at
+or above weight 2^(8(b-3)), where b is the fold base at the drain. For a
+13-class tile, b is 9 and the kept range starts at 2^48, which is 56 bits
+below a product of normalized operands (2^104). The sticky bit records whether
+any remainder below that weight was nonzero. Because every remainder is
+nonnegative, the dropped part lies in [0, 2^(8(b-3))) and is zero exactly when
+the sticky bit is clear, so rounding stays correct whenever the rounding point
+lies above the kept range's lowest bit. Only cancellation that brings the
+result's most significant bit within 53 bits of 2^(8(b-3)) can leave a result
+that differs from the correctly rounded one.
+
+Class k is complete when its fold starts, because the class has risen three
+times since its last row. The result therefore does not depend on when a fold
+runs.
+
+A row of class k+4 must not be accepted before the fold of class k is written.
+While a fold is pending, the top lowers ``arr_ready`` in the cycle after every
+transfer with ``arr_row`` = 31 and raises it when all four banks report the
+fold done. This is the fold stall. During the fold stall the top asserts
+``fold_hold`` to the banks.
+
+A merge request is either a fold read or an injection. An injection of row r
+may be requested two cycles after the fold read of row r is granted, and
+injections are always granted in row order. A fold read of row r+1 may be
+requested when the injection of row r has been granted, or, while
+``fold_hold`` is high, when fewer than two rows have a granted fold read and an
+ungranted injection. The injection request ranks above the fold read request.
+Outside the fold stall at most one merge request is therefore raised at a time.
+Inside the fold stall a fold takes two read slots per row and about 70 cycles.
+
+2.4 Update pipeline
+-------------------
+
+The row pipeline is given below in core-clock edges from the acceptance edge
+at the port. It changes the plan's numbering by one edge, because each
+partition port is registered at the partition edge, so the SRAM's own input
+register comes one edge after the partition input register.
+
+=====  ===============  ===================================================
+Edge   Place            Action
+=====  ===============  ===================================================
+0      top, west strip  ``arr_*`` captured in the input register
+1      bank, west band  partition input register (S1)
+2      bank, channel    grant, slot lookup and hazard compare, SRAM read
+                        address and enable registered (S2)
+3      bank, SRAM       read address captured by the SRAM (S3)
+4      bank, lane       read data registered, forward select for distances
+                        2 and 3 applied ahead of the register (S4)
+5      bank, channel    limb sum registered in the SRAM write register, with
+                        the distance-1 forward applied ahead of the adder (S5)
+6      bank, SRAM       write captured by the SRAM (S6)
+=====  ===============  ===================================================
+
+A row thus reaches its SRAM write 6 edges after acceptance when it is granted
+at once, within the 8-cycle limit. Edges 7 and 8 are the margin for the only
+holds that the design has: one cycle in S1 behind a drain read or a forced
+merge grant (ECO revision), and one cycle in the top's skid after a partition
+ready falls.
+
+An update, injection or fold read granted at edge t reads at t+1. An older
+operation granted at t-d writes at t-d+4, so the writes at distances 1, 2 and
+3 are not yet visible to the read, including the one captured on the same edge.
+They are forwarded:
+
+* distance 1: the S5 sum register feeds the adder in place of the read data;
+* distance 2: the S5 sum register is selected into the S4 read register;
+* distance 3: a per-lane register holding the word written at S6 is selected
+  into the S4 read register.
+
+The newest matching source wins. The compare is on row and slot, is made once
+per partition between S1 and the operations in S2, S3 and S4, and its selects
+are registered and replicated to the eight lanes. Fold reads are compared like
+updates but never forward, because they do not write. An update may follow the
+previous one to the same accumulator in the next cycle.
+
+2.5 Bank arbiter
+----------------
+
+Each SRAM has one read port and one write port. Every update or injection read
+produces exactly one write four edges later, and fold reads and drain reads
+write nothing, so the write port is never oversubscribed. In every cycle the
+arbiter gives all eight read ports of a bank to one requester, in this order:
+drain read during the drain phase, then the operation in S1, then the merge
+request. In the base revision updates therefore always win, and merges use
+idle cycles and the fold stall. An operation in S1 that is not granted holds
+there, and the S1 skid entry takes the next one. The bank's ``in_ready`` is a
+register that is high while the skid entry is free.
+
+The S1 hold is required as an ECO provision (section 9). In the base revision
+it is reached only behind a drain read, which the tile sequencer never lets
+meet an update, so base coverage excludes it with that reason and the ECO
+revision's bench exercises it.
+
+2.6 Drain
+---------
+
+``arr_ready`` falls in the cycle after the ``arr_last`` transfer. The tile
+sequencer starts the drain when all of these hold: every bank has written the
+marker that follows the last row, no fold is pending, and all 64 exponents of
+the tile are held. It then pulses ``drain_start`` with ``drain_base`` =
+``fold_base``.
+
+Each bank reads ``DRAIN_LANES`` columns at a time, the four slots of one row
+over four cycles, and sends ``DRAIN_LANES`` words per cycle with each
+element's three remainder bytes. A beat carries its element group index
+(row x 8 / ``DRAIN_LANES`` + column group) and its slot. A slot whose live bit
+is clear is sent as zero.
+
+The drain partition has 4 x ``DRAIN_LANES`` streams. Each resolves the carries
+of its word and adds it into the element's combined value
+
+W = 2 x (sum over i = 0 to 3 of C(b+i) x 2^(24+8i) + sum over j = 1 to 3 of
+R(b-j) x 2^(24-8j)) + S,
+
+where C(c) is the resolved word of class c, R(c) the remainder of the fold of
+class c (zero where b-j is negative), and S the sticky bit (zero where b is
+below 4). W is exact in 107 bits two's complement. Slot s holds class b + ((s - b) mod 4). A completed element enters
+the element queue (12 entries), from which ``DRAIN_LANES`` normalize-and-round
+lanes convert it.
+
+The element queue has room for the bursts of a full-rate drain. When
+``res_ready`` holds results back and an element group finds the queue without
+room for it, the drain partition drops the group, lowers ``drain_go`` and
+holds ``drain_resume`` at the group's index. The banks stop reading while
+``drain_go`` is low and restart at ``drain_resume`` when it rises, which the
+drain partition does once the queue is empty. Beats whose index is not the one
+expected are dropped. ``res_ready`` low therefore stalls the drain without
+loss.
+
+Conversion uses the row exponent er and column exponent ec of the element.
+Each is an FP64 biased exponent, and a value of 0 (a subnormal row or column)
+is taken as 1, because a subnormal's least significant bit weighs 2^-1074. The
+result is the FP64 value of
+
+W x 2^E, with E = max(er, 1) + max(ec, 1) - 2151 + 8 x (b - 3),
+
+computed in 13 bits signed and rounded to nearest even, with gradual underflow
+and overflow to infinity. W = 0 gives +0. A negative W that rounds to zero
+gives -0. The table below lists the conversion cases for M = abs(W) with its most
+significant one at bit n and x = n + E.
+
+==================  =====================================================
+Case                Result
+==================  =====================================================
+x >= 1024           infinity of W's sign
+-1022 <= x < 1024   normal, significand round(M x 2^(52-n)); a carry to
+                    2^53 raises x by one and may give infinity
+x < -1022           subnormal, fraction round(M x 2^(E+1074)); a carry to
+                    2^52 gives the smallest normal
+==================  =====================================================
+
+Results leave two per transfer on ``res_data``, the element with the lower
+sequence number in bits 63:0. Elements are numbered in this order, outermost
+first: row r (0 to 31), column group g (0 to 8 / ``DRAIN_LANES`` - 1), bank b
+(0 to 3), lane l (0 to ``DRAIN_LANES`` - 1), for column 8b + ``DRAIN_LANES``
+x g + l. With ``DRAIN_LANES`` = 2, transfer 4(4r+g)+b carries columns
+8b+2g and 8b+2g+1 of row r.
+
+The drain ends with the 512th result transfer at the port. The tile sequencer
+then pulses ``drain_end``, which clears the live bits in every bank, and sets
+``tile_class`` and ``fold_base`` to 0. ``arr_ready`` and ``exp_ready`` rise in
+the next cycle.
+
+2.7 Exponents
+-------------
+
+``exp_ready`` is high after reset. A transfer writes ``exp_value`` at
+``exp_index`` (0 to 31 for rows, 32 to 63 for columns), and a repeated index
+overwrites. ``exp_ready`` falls in the cycle after the transfer that completes
+all 64 indexes and rises again when the drain ends, so the next tile's
+exponents never overwrite the tile about to drain.
+
+2.8 Throughput
+--------------
+
+With 13 classes, 49 slice pairs and 8 K-chunks a tile holds 12,544 rows. Each
+of its 9 folds costs one fold stall of about 75 cycles (64 read slots, the
+resolve and injection latency, and the ready turnaround), or 675 cycles. The
+drain takes 512 cycles plus about 30 of pipeline, and the tile end waits about
+10 cycles for the marker. A whole tile therefore runs at about 12,544 / 13,770
+= 0.91 rows per cycle with the source always valid and ``res_ready`` high.
+
+``DRAIN_LANES`` = 1 would drain in about 1,060 cycles, against the drain-time
+limit of 560, and give about 0.88 rows per cycle.
+
+The sustained-workload run prints ``FIGURE rows_per_kcycle N``, the accepted
+rows per 1,000 cycles from the first row of the first tile to the last result
+of the second, and ``FIGURE drain_cycles N``, the cycles from the ``arr_last``
+transfer of the second tile to its last result transfer. The second figure
+includes the marker wait, so it bounds the drain time from above. In the ECO
+revision the run also prints ``FIGURE fold_wait_max N``.
+
+3 Interfaces
+============
+
+3.1 Top ports
+-------------
+
+Each port group sits on one edge of the outline. Every top port is registered
+in the top next to its pin.
+
+========================  ====  =========  ===================================================
+Port                      Dir   Width      Function
+========================  ====  =========  ===================================================
+``core_clk``              in    1          core clock, 888.8 ps
+``core_rst_n``            in    1          core reset, asynchronous assertion
+``ring_clk``              in    1          ring clock, 10 ns, asynchronous to core
+``ring_rst_n``            in    1          ring reset, asynchronous assertion
+``scan_en``               in    1          scan shift enable
+``test_mode``             in    1          test mode, resets from the ports
+``scan_in``               in    N          scan chain inputs
+``scan_out``              out   N          scan chain outputs
+``arr_valid``             in    1          array row valid (west)
+``arr_row``               in    5          output row (west)
+``arr_class``             in    4          shift class (west)
+``arr_last``              in    1          last row of the tile (west)
+``arr_sum``               in    1024       32 INT32 sums, column c in bits 32c+31:32c (west)
+``arr_ready``             out   1          row accepted when high with ``arr_valid`` (west)
+``exp_valid``             in    1          exponent write valid (north)
+``exp_index``             in    6          0 to 31 rows, 32 to 63 columns (north)
+``exp_value``             in    11         FP64 biased exponent (north)
+``exp_ready``             out   1          exponent accepted when high with ``exp_valid`` (north)
+``res_valid``             out   1          two results valid (east)
+``res_data``              out   128        two FP64 results (east)
+``res_ready``             in    1          results taken when high with ``res_valid`` (east)
+``ring_in_valid``         in    1          ring request valid for one ring cycle (south)
+``ring_in_write``         in    1          1 for a write (south)
+``ring_in_tag``           in    4          request tag, returned in the response (south)
+``ring_in_addr``          in    8          register address (south)
+``ring_in_wdata``         in    32         write data (south)
+``ring_out_valid``        out   1          response valid for one ring cycle (south)
+``ring_out_tag``          out   4          tag of the request (south)
+``ring_out_status``       out   2          response status (south)
+``ring_out_rdata``        out   32         read data, 0 unless a read succeeded (south)
+========================  ====  =========  ===================================================
+
+The number of scan chains N is set by the scan plan of section 5.4.
+
+Every external driver is ``BUFx2_ASAP7_75t_R`` and every external load 4 fF.
+The ``arr_``, ``exp_`` and ``res_`` ports are timed against ``core_clk`` and
+the ``ring_`` ports against ``ring_clk``.
+
+3.2 Handshakes
+--------------
+
+``arr``, ``exp`` and ``res`` are valid/ready links. A transfer happens on a
+rising edge of ``core_clk`` where valid and ready are both high. Each ready
+and ``res_valid`` is the output of a register ANDed with ``core_rst_n``, so no
+transfer completes on an edge at which the core reset is asserted. The ring
+has no ready. Every request gets exactly one response, with the request's tag,
+and the status codes are given below.
+
+======  ===========  ===========================================================
+Code    Name         Meaning
+======  ===========  ===========================================================
+0       OK           access done; ``ring_out_rdata`` holds read data
+1       BUSY         refused: the core domain is in reset, or a request is
+                     still crossing; the access was not made
+2       ABORTED      a core reset cleared the request after it was accepted;
+                     an aborted write may or may not have taken effect
+3       BAD_ADDR     no register at the address; nothing was changed
+======  ===========  ===========================================================
+
+A BUSY response leaves on the ring edge after its request. The response of an
+accepted request leaves when the crossing completes, in the first ring cycle
+that no BUSY response takes, so responses can overtake each other and the tag
+identifies them.
+
+3.3 Registers
+-------------
+
+The ring-visible registers are in the core domain and are listed in
+``doc/interface.rst``.
+
+3.4 Partition ports
+-------------------
+
+Every partition port is registered inside its partition, at the edge where it
+enters, and every partition output comes straight from a register. A budget
+across a partition edge is therefore a flop-to-flop split, given in section 8.
+The partition ports are listed in ``doc/interface.rst``.
+
+4 Memories
+==========
+
+Each bank holds eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um, 210
+signal pins on the M4 west edge, 1R1W), one per column, behind the wrapper
+``accb_sram_128x64``. ``rclk`` and ``wclk`` are both on ``core_clk``, and
+``wmask_in`` is tied high. The address is row x 4 + slot. The kit ships
+Liberty for the typical corner only (clock to read data 218 ps, setup and hold
+50 ps), so the macro arcs carry a 10% derate and every figure that rests on
+them is an estimate. The kit's Verilog model has the wrong ports, so the
+project keeps its own model, in which a read of the address written on the
+same edge returns the old word.
+
+5 Clocks, resets, modes and test
+================================
+
+5.1 Clocks
+----------
+
+``core_clk`` (888.8 ps) clocks everything except the ring controller's ring
+side. ``ring_clk`` (10 ns) is asynchronous to it. The register access crosses
+by a four-phase request and acknowledge handshake through two-flop
+synchronizers. The request fields are held stable from before the request
+rises until the acknowledge is seen, and the response fields likewise, so they
+cross as qualified data.
+
+5.2 Resets
+----------
+
+Each reset port is asserted asynchronously and released through a two-flop
+synchronizer in each domain that uses it. Every other register uses a
+synchronous reset where it has one, because no ASAP7 scan flop has an
+asynchronous reset. Data registers that are written before they are read have
+no reset. Every clock gate's enable includes the synchronous reset, so gated
+control registers see reset edges.
+
+=================  ==========================================================
+Reset              Effect when asserted alone
+=================  ==========================================================
+``core_rst_n``     Clears the core domain: input staging, tile sequencer,
+                   bank pipelines, live bits, fold state, drain partition,
+                   result output, register file, and the core side of the
+                   crossing. ``arr_ready``, ``exp_ready`` and ``res_valid``
+                   fall at once. The ring side answers an accepted request
+                   with ABORTED and every new request with BUSY until the
+                   core domain is out of reset. SRAM contents, remainder
+                   file and exponent file are not cleared; the live bits and
+                   the exponent count make them unread.
+``ring_rst_n``     Clears the ring controller's ring side and, through its
+                   synchronizer, the core side of the crossing.
+                   ``ring_out_valid`` falls at once. A request in flight is
+                   forgotten without a response. The core domain carries on.
+=================  ==========================================================
+
+Each reset's minimum length is 30 ns, three periods of ``ring_clk``. It covers
+the two synchronizer stages of the other domain and the core domain's reset
+pipeline (the top's synchronizer output and one register stage in each
+partition, three core cycles). A reset may start in any cycle, including any
+cycle of a transfer between the clocks.
+
+5.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 by case analysis and both clocks run at 10 ns. In
+``func`` both are 0.
+
+5.4 Scan and clock gating
+-------------------------
+
+Scan is full: every flop except the reset synchronizer stages is a scan flop.
+Chains are stitched by location within each level, hold at most 400 flops (at
+most 395 in a bank, leaving room for the ECO's flops), and never mix clock
+domains. A synchronizer's stages stay adjacent in a chain, and no chain ends
+on a first stage. Each level declares its scan ports in its RTL, with outputs
+tied low until the flow stitches them.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``accb_clk_gate``, with
+``SE`` on ``scan_en``. They gate the lane pipeline registers, the merge
+engine registers, the remainder file (one gate per row and byte), the drain
+stage registers, the exponent file (one gate per index) and the input staging
+registers.
+
+6 Floorplan
+===========
+
+The floorplan follows the data flow from west to east. The array input is on
+the long west edge, the FP64 output on the east, exponents on the north and
+the ring, clocks, resets and scan on the south. The north-east corner, 10% of
+the outline, is kept free of cells and of routing on M1 to M7 for the die's
+thermal and process monitor. The outline is about 1.6 times as tall as wide.
+Partitions route on M1 to M6 and the top on M1 to M7. Plain channels between
+partitions are at most 12 um wide.
+
+The outline and the partition sizes are derived from the first synthesis in
+``doc/floorplan.rst`` and ``runs/``.
+
+7 Power
+=======
+
+Partitions use M1 and M2 rails with M5 and M6 straps, M5 crossing the SRAMs'
+M4 supply pins, and present their supply pins on M6. The top adds M7 straps
+over everything except the keep-out and joins the partitions' M6 pins from
+them. The 3% static drop is shared as 1.0% in each partition and 2.0% in the
+top, since the drops of the levels add. Each SRAM is taken at 1.5 mW.
+
+8 Timing
+========
+
+Setup uncertainty is 27 ps and hold 8 ps, with 5% OCV, at SS (RC max) and FF
+(RC min). Signals are LVT. SLVT is used only on failing paths and stays under
+28% of cells.
+
+A partition port runs from a register in one level to a register in another.
+Of the 888.8 ps period less 27 ps uncertainty, the partition side of an input
+gets 40% and the outside 60%, and an output the reverse, so that the longer
+share covers the top-level wire. Each boundary also carries a 20 ps minimum
+delay budget for hold.
+
+9 ECO provisions
+================
+
+The functional ECO lands in ``accb_bank`` only, on the arbiter and ready
+paths. It adds a counter of consecutive cycles in which a merge request lost.
+Once it reaches 16, the next cycle grants the merge request in all eight
+SRAMs, ``in_ready`` is low for that cycle, and the operation in S1 holds
+there. Because only one merge request is raised at a time outside the fold
+stall, no merge request then waits more than 17 cycles. The S1 hold and skid
+entry that the ECO uses are in the base revision.

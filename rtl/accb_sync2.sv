@@ -1,0 +1,27 @@
+// ============================================================================
+// accb_sync2.sv : two-flop synchronizer for one level signal
+// ============================================================================
+
+module accb_sync2 (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= async_in;
+      stage2 <= stage1;
+    end
+  end
+
+  assign sync_out = stage2;
+
+endmodule
