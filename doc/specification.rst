@@ -243,8 +243,10 @@ room for it, the drain partition drops the group, lowers ``drain_go`` and
 holds ``drain_resume`` at the group's index. The banks stop reading while
 ``drain_go`` is low and restart at ``drain_resume`` when it rises, which the
 drain partition does once the queue is empty. Beats whose index is not the one
-expected are dropped. ``res_ready`` low therefore stalls the drain without
-loss.
+expected are dropped. A beat set is taken only when all four banks present the
+expected group and slot in the same cycle, and slots arrive in order 0 to 3.
+The remainder entry is taken from the slot-3 beat. ``res_ready`` low therefore
+stalls the drain without loss.
 
 Conversion uses the row exponent er and column exponent ec of the element.
 Each is an FP64 biased exponent, and a value of 0 (a subnormal row or column)
@@ -383,7 +385,10 @@ Code    Name         Meaning
 A BUSY response leaves on the ring edge after its request. The response of an
 accepted request leaves when the crossing completes, in the first ring cycle
 that no BUSY response takes, so responses can overtake each other and the tag
-identifies them.
+identifies them. A request stays crossing until the acknowledge is seen low
+again. Requests in the first three ring cycles after ``core_rst_n`` is
+released still get BUSY, because the core reset reaches the ring side through
+a synchronizer. While no response is out, the ring output fields are zero.
 
 3.3 Registers
 -------------
@@ -432,8 +437,10 @@ Each reset port is asserted asynchronously and released through a two-flop
 synchronizer in each domain that uses it. Every other register uses a
 synchronous reset where it has one, because no ASAP7 scan flop has an
 asynchronous reset. Data registers that are written before they are read have
-no reset. Every clock gate's enable includes the synchronous reset, so gated
-control registers see reset edges.
+no reset. The enable of every clock gate in front of a register with a reset
+includes the synchronous reset, so such registers see reset edges. Each
+partition registers its ``rst_n`` once more, and a bank's ``in_ready`` resets
+to 0, so it rises one cycle after the partition leaves reset.
 
 =================  ==========================================================
 Reset              Effect when asserted alone
