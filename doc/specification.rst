@@ -135,7 +135,11 @@ runs.
 A row of class k+4 must not be accepted before the fold of class k is written.
 While a fold is pending, the top lowers ``arr_ready`` in the cycle after every
 transfer with ``arr_row`` = 31 and raises it when all four banks report the
-fold done. This is the fold stall. During the fold stall the top asserts
+fold done. This is the fold stall. The stall is judged after the edge's own
+updates, so a row-31 transfer on the edge that completes the last fold does
+not stall. ``fold_req`` for the next fold rises only once every bank's
+``fold_done`` has been seen low, so the done flag of one fold is never taken
+for the next. During the fold stall the top asserts
 ``fold_hold`` to the banks.
 
 A merge request is either a fold read or an injection. An injection of row r
@@ -187,8 +191,11 @@ They are forwarded:
   into the S4 read register.
 
 The newest matching source wins. The compare is on row and slot, is made once
-per partition between S1 and the operations in S2, S3 and S4, and its selects
-are registered and replicated to the eight lanes. Fold reads are compared like
+per partition between the operation being granted (from S1 or the merge
+engine) and the operations in S2, S3 and S4, and its selects are registered
+and replicated to the eight lanes. Live bits are set and cleared at the grant,
+not at the write, so a read granted four cycles after a write still sees the
+slot as live. Fold reads are compared like
 updates but never forward, because they do not write. An update may follow the
 previous one to the same accumulator in the next cycle.
 
