@@ -82,6 +82,8 @@
     ]
   },
   "macros": [
+    "accb_bank",
+    "accb_drain",
     "fakeregfile_128x64"
   ],
   "flow": {
