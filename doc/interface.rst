@@ -121,7 +121,36 @@ registered copy of ``out_ready`` is high. The top holds ``out_ready`` high
 while its result buffer (6 entries) holds at most 2, which covers the
 three-cycle loop between the two registers.
 
-4 Ordering where requests meet
+4 Ring timing
+=============
+
+The ring rules that a ring master can rely on are given below, counted in
+``ring_clk`` edges from the edge that samples a request.
+
+==========================================  =========================================
+Case                                        Response
+==========================================  =========================================
+Request while another has no response yet   BUSY, launched on the next edge
+Request in the 2 periods after              BUSY
+``core_rst_n`` rises
+Request 2 to 4 periods after that rise      BUSY or accepted
+Request within 8 edges after a response     BUSY or accepted (the handshake returns)
+Core reset more than one period after the   ABORTED
+request and more than one before its
+response
+Core reset within one period of either      ABORTED or OK
+Request sampled while ``ring_rst_n`` is     none
+low
+Request in the 2 edges after ring reset     none or a response
+release
+Write forgotten by a ring reset             may or may not have taken effect
+==========================================  =========================================
+
+``PROTO_ERRORS`` and ``TILES`` are sampled in the core domain while a read
+crosses, so a read returns a value that the counter held between the request
+and the response. ``STATUS`` bit 10 clears at the end of the drain.
+
+5 Ordering where requests meet
 ==============================
 
 The outcome of each case in which two requests meet on one address or

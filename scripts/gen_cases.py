@@ -248,6 +248,30 @@ def sticky_tie():
     return rows, exponents
 
 
+def sticky_columns():
+    # Every element ends its kept bits on a tie, and only odd columns drop a
+    # nonzero part, different in each bank, so a sticky bit read from the
+    # neighbouring column changes the rounding.
+    totals = []
+    for r in range(32):
+        shift = 49 + r % 4
+        exact = (((1 << 52) + 1 + r // 4) << shift) + (1 << (shift - 1))
+        line = []
+        for c in range(32):
+            dropped = (1 << (6 * (c // 8) + c % 8)) if c % 2 else 0
+            line.append((exact if (c // 2) % 2 == 0 else -exact) + dropped)
+        totals.append(line)
+
+    rows = []
+    digits = [[class_digits(total) for total in line] for line in totals]
+    for klass in range(model.TOP_CLASS + 1):
+        for r in range(32):
+            rows.append((r, klass, False, [digits[r][c][klass] & 0xFFFFFFFF for c in range(32)]))
+    rows[-1] = rows[-1][:2] + (True,) + rows[-1][3:]
+    exponents = [1023 - r for r in range(32)] + [1023 + c // 4 for c in range(32)]
+    return rows, exponents
+
+
 def random_products(seed):
     # Significands of random length and sign, the first entry of every row of
     # A and column of B normalized so that the others stay exact.
@@ -276,6 +300,7 @@ CASES = [
     ('wrap', wrap, None),
     ('all_zero', all_zero, 12),
     ('sticky_tie', sticky_tie, None),
+    ('sticky_columns', sticky_columns, None),
 ]
 
 

@@ -1366,8 +1366,9 @@ module accb_tb;
   logic [10:0]   case_exponents [0:63];
 
   task automatic test_numeric();
-    string names [0:8] = '{"one_times_one", "review_precision", "subnormal_rows", "overflow",
-                           "underflow", "negative", "wrap", "all_zero", "sticky_tie"};
+    string names [0:9] = '{"one_times_one", "review_precision", "subnormal_rows", "overflow",
+                           "underflow", "negative", "wrap", "all_zero", "sticky_tie",
+                           "sticky_columns"};
     res_mode = 0;
     foreach (names[n]) begin
       string prefix;
