@@ -1,0 +1,147 @@
+# ============================================================================
+# Makefile : ACCB implementation flow
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# ----------------------------------------------------------------------------
+# Tools and kit
+# ----------------------------------------------------------------------------
+
+THREADS      ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD     := openroad -threads $(THREADS) -no_init -no_splash -exit
+YOSYS        := yosys
+SIGNOFF      := signoff
+
+# The SDCs source the sign-off helper only outside a sign-off run.
+SIGNOFF_SDC  := $(realpath $(dir $(realpath $(shell command -v $(SIGNOFF))))../sdc.tcl)
+
+export THREADS PLATFORM_DIR SIGNOFF_SDC
+
+PARTITIONS := accb_bank accb_drain
+LEVELS     := $(PARTITIONS) accb_top
+RTL        := $(wildcard rtl/*.sv)
+FLOW_LIB   := flow/lib/common.tcl
+KIT        := build/kit/.done
+
+# ----------------------------------------------------------------------------
+# Kit Liberty, unpacked once for Yosys and ABC
+# ----------------------------------------------------------------------------
+
+$(KIT):
+	@if [ -z "$(FLOW_HOME)" ]; then echo "FLOW_HOME is not set"; exit 1; fi
+	mkdir -p $(@D)
+	for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_{SS,TT,FF}_nldm_*; do \
+	  case $$file in *_FAKE*|*_250407*) continue ;; esac; \
+	  name=$$(basename $$file .gz); \
+	  if [ "$${file%.gz}" != "$$file" ]; then gunzip -c $$file > $(@D)/$$name; else cp $$file $(@D)/$$name; fi; \
+	done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# run_openroad LEVEL SCRIPT STAGE
+run_openroad = mkdir -p build/$(1)/logs build/$(1)/reports && \
+  DESIGN=$(1) STAGE=$(3) $(OPENROAD) flow/lib/$(2).tcl 2>&1 | tee build/$(1)/logs/$(3).log
+
+build/%/1_synth.v: flow/lib/synth.tcl flow/%/setup.tcl $(RTL) $(KIT)
+	mkdir -p $(@D)/logs $(@D)/reports
+	DESIGN=$* $(YOSYS) -q -l $(@D)/logs/1_synth.log -c flow/lib/synth.tcl
+
+build/%/2_1_floorplan.odb: build/%/1_synth.v flow/lib/floorplan.tcl flow/%/setup.tcl flow/%/floorplan.tcl constraints/%.func.sdc $(FLOW_LIB)
+	$(call run_openroad,$*,floorplan,2_1_floorplan)
+
+build/%/2_2_scan.odb: build/%/2_1_floorplan.odb flow/lib/scan.tcl
+	$(call run_openroad,$*,scan,2_2_scan)
+
+build/%/2_3_macros.odb: build/%/2_2_scan.odb flow/lib/macros.tcl
+	$(call run_openroad,$*,macros,2_3_macros)
+
+build/%/2_4_pins.odb: build/%/2_3_macros.odb flow/lib/pins.tcl
+	$(call run_openroad,$*,pins,2_4_pins)
+
+build/%/2_5_tap.odb: build/%/2_4_pins.odb flow/lib/tap.tcl
+	$(call run_openroad,$*,tap,2_5_tap)
+
+build/%/2_floorplan.odb: build/%/2_5_tap.odb flow/lib/pdn.tcl
+	$(call run_openroad,$*,pdn,2_floorplan)
+
+build/%/3_1_gplace.odb: build/%/2_floorplan.odb flow/lib/gplace.tcl
+	$(call run_openroad,$*,gplace,3_1_gplace)
+
+build/%/3_2_chains.odb: build/%/3_1_gplace.odb flow/lib/chains.tcl
+	$(call run_openroad,$*,chains,3_2_chains)
+
+build/%/3_3_resize.odb: build/%/3_2_chains.odb flow/lib/resize.tcl
+	$(call run_openroad,$*,resize,3_3_resize)
+
+build/%/3_place.odb: build/%/3_3_resize.odb flow/lib/dplace.tcl
+	$(call run_openroad,$*,dplace,3_place)
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# Each timing view is written in a session of its own, because a second
+# corner in the same session gives the fast view the slow clock-to-output.
+define view_rules
+build/$(1)/views/$(1).lef: build/$(1)/3_place.odb flow/lib/views.tcl
+	mkdir -p $$(@D)
+	$$(call run_openroad,$(1),views,abstract)
+
+build/$(1)/views/$(1)_ss.lib: build/$(1)/3_place.odb flow/lib/views.tcl
+	mkdir -p $$(@D)
+	$$(call run_openroad,$(1),views,timing_ss)
+
+build/$(1)/views/$(1)_ff.lib: build/$(1)/3_place.odb flow/lib/views.tcl
+	mkdir -p $$(@D)
+	$$(call run_openroad,$(1),views,timing_ff)
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+VIEWS := $(foreach level,$(PARTITIONS),$(addprefix build/$(level)/views/$(level),.lef _ss.lib _ff.lib))
+
+build/accb_top/2_1_floorplan.odb: $(VIEWS)
+
+# ----------------------------------------------------------------------------
+# Named targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place views early ci-place clean-place
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early)
+
+synth:     $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
+floorplan: $(foreach level,$(LEVELS),build/$(level)/2_floorplan.odb)
+place:     $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
+views:     $(VIEWS)
+early:     $(foreach level,$(LEVELS),$(level)-early)
+
+$(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/1_synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/3_place.odb))
+
+# Constraints and taps of each placed level, judged by the sign-off command
+define early_rule
+$(1)-early: build/$(1)/3_place.odb
+	$(SIGNOFF) run signoff/$(1).toml --early build/$(1)/3_place.odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
+
+# CI: the bank through global placement, held to its constraints and grid
+ci-place: build/accb_bank/3_place.odb flow/lib/check_place.tcl
+	$(call run_openroad,accb_bank,check_place,check_place)
+	! grep -E '^\[WARNING STA-[0-9]+\].* not found' build/accb_bank/logs/check_place.log
+
+clean-place:
+	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+-include model/model.mk
+include mk/ci.mk

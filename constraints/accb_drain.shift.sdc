@@ -1,0 +1,92 @@
+# ============================================================================
+# accb_drain.shift.sdc : drain partition constraints, scan shift mode
+# ============================================================================
+
+set_units -time ps -capacitance fF
+
+if {[info commands at_mean_arrival] eq ""} {
+  source $::env(SIGNOFF_SDC)
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+set core_period 10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift: every clock gate is open and the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# The clock's driver is left out only while the flow writes this partition's
+# timing views, because a view counts it into every arc.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
+
+# ----------------------------------------------------------------------------
+# Partition ports, core_clk
+# ----------------------------------------------------------------------------
+
+# Every port is a register-to-register split with a register in another
+# level: 40% of the period less uncertainty inside, 60% outside.
+set outside_max [expr {0.6 * ($core_period - 27)}]
+set outside_min 20
+set outside     [at_mean_arrival core_clk]
+
+# Exponent writes
+set ports [get_ports {exp_wr_valid exp_wr_index[*] exp_wr_value[*]}]
+set_input_delay  {*}$outside -max $outside_max $ports
+set_input_delay  {*}$outside -min $outside_min $ports
+
+# Drain control from the tile sequencer
+set ports [get_ports {rst_n drain_start drain_base[*]}]
+set_input_delay  {*}$outside -max $outside_max $ports
+set_input_delay  {*}$outside -min $outside_min $ports
+
+# Drain buses from the banks
+set ports [get_ports {bank_valid[*] bank_group[*] bank_slot[*] bank_data[*] bank_rem[*]}]
+set_input_delay  {*}$outside -max $outside_max $ports
+set_input_delay  {*}$outside -min $outside_min $ports
+set ports [get_ports {drain_go drain_resume[*]}]
+set_output_delay {*}$outside -max $outside_max $ports
+set_output_delay {*}$outside -min -$outside_min $ports
+
+# Results to the top's result buffer
+set ports [get_ports out_ready]
+set_input_delay  {*}$outside -max $outside_max $ports
+set_input_delay  {*}$outside -min $outside_min $ports
+set ports [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$outside -max $outside_max $ports
+set_output_delay {*}$outside -min -$outside_min $ports
+
+# Scan chains
+set ports [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -max $outside_max $ports
+set_input_delay  {*}$outside -min $outside_min $ports
+set ports [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $outside_max $ports
+set_output_delay {*}$outside -min -$outside_min $ports

@@ -1,0 +1,233 @@
+.. ===========================================================================
+.. floorplan.rst : outlines, channels, pins and port budgets
+.. ===========================================================================
+
+==========================
+ACCB Floorplan Derivation
+==========================
+
+1 Design
+========
+
+The block is built as three hardened levels in ASAP7. Four copies of the bank
+partition stand on the west side of the top, one above the other, and the
+drain partition stands east of them below the monitor keep-out. Data flows
+from the array pins on the west edge through the top's input staging strip
+into the banks, leaves each bank on its east edge towards the drain, and
+leaves the drain on the east edge of the top. Every size below is derived
+from the first synthesis (Yosys, ASAP7 LVT at SS) and rounded up to the
+placement grid of 0.054 um (site) by 0.27 um (row). Areas are LEF areas.
+
+Utilization is the standard-cell area (taps and row ends included) plus
+macro area, over the core area. Scan flops count at their own size, since
+every plain flop is replaced by an SDFH of the same drive before placement.
+
+2 Bank partition
+================
+
+2.1 Size
+--------
+
+The core area of the bank follows from its cell area at the specified 52%,
+as the table below gives.
+
+===============================================  ============
+Item                                             Area (um2)
+===============================================  ============
+Standard cells from synthesis (38,108 cells)     5,656
+Scan flops, 11,139 x 0.0729 over DFFHQNx1        812
+Taps and row ends, 3,473 x 0.0292                101
+SRAMs, 8 x 8.36 x 33.6                           2,247
+Total                                            8,817
+Core area at 52%                                 16,956
+===============================================  ============
+
+The core is 178.956 um wide and 94.77 um (351 rows) tall, which gives
+16,960 um2. The die adds one row at the south and north edges, because a
+rail on the die edge gets no via from the straps, so the die is
+178.956 x 95.31 um. The height is the smallest for which the top's east
+column still holds the keep-out, the drain and the top's own logic at an
+aspect ratio of 1.6 (section 4.1).
+
+2.2 SRAM rows and channels
+--------------------------
+
+The eight SRAMs stand in two rows of four, flush with the south and north
+die edges. The SRAM of lane l is in the south row for l = 0 to 3 and in the
+north row for l = 4 to 7. Lanes 2g and 2g+1 form column group g, which the
+drain reads together, and their SRAMs form a facing pair: the even lane's
+macro is mirrored (MY) and the odd lane's is not (R0), so that both M4 pin
+edges face one channel of 10.044 um (186 sites). The geometry is given below.
+
+==========================  =========================================
+Item                        Value
+==========================  =========================================
+Pair width                  2 x 8.36 + 10.044 = 26.764 um
+West input band             12.096 um
+East drain band             12.096 um
+Pair centres                at 1/4 and 3/4 of the width between bands
+Middle band height          95.31 - 2 x 33.6 = 28.11 um
+Macro halo                  1.0 um (rows cut, no cells)
+==========================  =========================================
+
+Each channel is an exclusive placement region that takes only the cells
+that drive its two SRAMs' inputs: the read and write address, enable and
+data registers, their output inverters, and the ties of the write mask. The
+flow finds them by tracing each SRAM input pin back to its register, and
+found 446 cells in each channel (about 75 um2 in 270 um2 of rows). Read
+data leaves the channel to the lane registers outside it.
+
+2.3 Pins
+--------
+
+The bank has 531 signal pins, all on M4, which is horizontal, on the west
+and east edges. North and south edges are SRAM edges and stay free of pins.
+Each pin takes at least two M4 tracks (0.096 um), as the table below shows.
+
+==========  ===========================================  ======  =====================
+Edge        Ports                                        Pins    Tracks used / free
+==========  ===========================================  ======  =====================
+West, S     ``in_sum`` of lanes 0 to 3                   128     256 / 658
+West, mid   request fields and ``in_ready``              10      20 / 544
+West, N     ``in_sum`` of lanes 4 to 7                   128     256 / 658
+East        drain bus, sequencer controls, clock, reset  265     530 / 1,944
+            and scan
+==========  ===========================================  ======  =====================
+
+3 Drain partition
+=================
+
+The drain's width is set by the top's east column (section 4.1), less 4 um
+at the east edge for the result port buffers, which gives 45.306 um
+(839 sites). Its height follows from the area at 58%, as given below.
+
+===============================================  ============
+Item                                             Area (um2)
+===============================================  ============
+Standard cells from synthesis (29,623 cells)     3,814
+Scan flops, 5,683 x 0.0729                       414
+Taps and row ends                                43
+Total                                            4,271
+Core area at 58%                                 7,364
+===============================================  ============
+
+The core is 45.306 x 162.54 um (602 rows), 7,364 um2, and the die
+45.306 x 163.08 um. The drain buses of the four banks enter on the west edge
+in bank order from south to north, one quarter of the edge each, with
+``drain_go`` and ``drain_resume`` in the third quarter. The pin budget is
+given below.
+
+==========  ==========================================  ======  =====================
+Edge        Ports                                       Pins    Tracks used / free
+==========  ==========================================  ======  =====================
+West        ``bank_*`` of one bank (each quarter)       188     376 / 839
+East        ``out_*``                                   130     260 / 3,356
+North       ``exp_wr_*``                                18      36 / 451
+South       controls, clock, reset and scan             44      88 / 902
+==========  ==========================================  ======  =====================
+
+4 Top
+=====
+
+4.1 Outline
+-----------
+
+The banks are stacked with plain channels of 5.4 um (20 rows), which carry
+only supply straps and clock branches, since no bank pin faces north or
+south. The outline then follows from the stack, as given below.
+
+=============================  ===========================================
+Item                           Value
+=============================  ===========================================
+Height                         4 x 95.31 + 3 x 5.4 = 397.44 um
+Width                          397.44 / 1.6 = 248.4 um
+West staging strip             10.044 um
+Banks                          178.956 um
+Vertical channel               10.044 um
+East column                    49.356 um
+Keep-out                       49.356 x 200.02 um = 9,872 um2 (10.0%)
+Drain origin                   (199.044, 28.89) um
+Space below the drain          28.89 x 49.356 um, top logic
+=============================  ===========================================
+
+The keep-out takes the whole east column from the north edge down, so that
+the exponent path can run south in the vertical channel beside it. It is a
+hard placement blockage and a routing obstruction on M1 to M7, and the top's
+straps stop at it. The drain stands 5.4 um below the keep-out and 10.044 um
+east of the banks, so every plain channel between partitions is at most
+10.044 um wide.
+
+4.2 Pins
+--------
+
+Every top pin that feeds a partition pin is placed at the height of that
+pin: ``arr_sum[256b+i]`` beside ``in_sum[i]`` of ``u_bank<b>``, and
+``res_data[i]`` beside ``out_data[i]`` of ``u_drain``. The row fields and
+``arr_ready`` sit in the channel between banks 1 and 2. Exponents enter on
+the north edge above the vertical channel. Clocks, resets, the ring and the
+280 scan pins are on the south edge east of the banks (58.4 um, 1,216 M5
+tracks for 371 pins).
+
+5 Port budgets
+==============
+
+Every partition port is registered at its partition edge, so a path across
+an edge runs from a register in one level to a register in another. Of the
+period less the setup uncertainty, each partition keeps 40% on its side of
+an input and of an output, and the remaining 60% outside covers the other
+partition's 40% and the top-level wire. The budgets in the SDCs are given
+below.
+
+=======================  ===========  ===========  =========================
+Port                     Mode         Max (ps)     Min (ps)
+=======================  ===========  ===========  =========================
+Partition input          func         517.08       20
+Partition output         func         517.08       -20
+Partition ports          shift        5,983.8      20 (-20 for outputs)
+Top ``arr_*`` inputs     both         360          0
+Top ``exp_*`` inputs     both         400          0
+Top ``res_ready``        both         445          0
+Top outputs              both         445          0
+Top ``ring_*``           both         5,000        0
+Top scan ports           func         517.08       0
+=======================  ===========  ===========  =========================
+
+The minimum budgets make each side of a partition edge hold its data for at
+least 20 ps after the clock. Port delays count from the mean clock arrival
+at the registers, through the sign-off helper ``at_mean_arrival``.
+
+6 Power grid
+============
+
+The grid of each level is given below.
+
+=========  =========  =========  ==========  =====================================
+Layer      Width      Pitch      Levels      Role
+=========  =========  =========  ==========  =====================================
+M1, M2     0.018      0.54       all         rails on every row
+M5         0.12       5.4        all         straps, crossing the SRAMs' M4 bars
+M6         0.288      5.4        all         straps, the partitions' supply pins
+M7         0.544      10.8       top         straps over all but the keep-out
+=========  =========  =========  ==========  =====================================
+
+7 Scan chains
+=============
+
+Chains are stitched after global placement. The scan flops of each clock
+domain are ordered in a serpentine over bands 10 um tall and cut into equal
+chains, and each domain gets chains in proportion to its flops. A
+synchronizer's first stage is kept next to its second, so that no chain ends
+on a first stage. A chain runs from ``scan_in[i]`` through the inverting
+``QN`` outputs to ``scan_out[i]``. The chain counts and lengths are given
+below.
+
+==========  ========  =======  ======================  ==================
+Level       Flops     Chains   Longest chain (flops)   Limit (flops)
+==========  ========  =======  ======================  ==================
+Bank        11,139    28       398                     395
+Drain       5,683     18       316                     400
+Top         3,285     10       347 (ring_clk: 170)     400
+==========  ========  =======  ======================  ==================
+
+The bank's 28 chains hold 398 flops each, three over its limit of 395, so
+the bank needs 29 chains (``BANK_SCAN_CHAINS`` in ``accb_pkg``).

@@ -1,0 +1,186 @@
+# ============================================================================
+# floorplan.tcl : top partitions, keep-out, pins and upper grid
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+set strip_width      10.044
+set bank_channel      5.4
+set vertical_channel 10.044
+set drain_margin      4.0
+set drain_gap         5.4
+set keepout_share     0.10
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc block_size {master} {
+  set master [[ord::get_db] findMaster $master]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# The banks stand on the west from south to north, the vertical channel runs
+# east of them, and the east column holds the keep-out in the north-east
+# corner, the drain below it and the top's own logic at the south.
+proc east_column {} {
+  global strip_width vertical_channel
+  lassign [block_size accb_bank] bank_width
+  return [expr {$strip_width + $bank_width + $vertical_channel}]
+}
+
+proc keepout_box {} {
+  global die_width die_height keepout_share
+  set west   [east_column]
+  set height [expr {$keepout_share * $die_width * $die_height / ($die_width - $west)}]
+  return [list $west [expr {$die_height - $height}] $die_width $die_height]
+}
+
+proc bank_origin {bank} {
+  global strip_width bank_channel
+  lassign [block_size accb_bank] width height
+  return [list $strip_width [expr {$bank * ($height + $bank_channel)}]]
+}
+
+# The drain is set on the site grid, at least drain_margin from the east
+# edge and drain_gap below the keep-out.
+proc drain_origin {} {
+  global die_width drain_margin drain_gap
+  lassign [block_size accb_drain] width height
+  lassign [keepout_box] x0 y0
+  set x [expr {floor(($die_width - $drain_margin - $width) / 0.054) * 0.054}]
+  set y [expr {floor(($y0 - $drain_gap - $height) / 0.27) * 0.27}]
+  return [list $x $y]
+}
+
+proc set_origin {inst x y} {
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
+  $inst setPlacementStatus FIRM
+  puts [format "%-8s %8.3f %8.3f" [$inst getName] $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Partitions and keep-out
+# ----------------------------------------------------------------------------
+
+proc place_block_macros {} {
+  global die_width die_height
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+
+  # The partitions reach the die edge, outside the core's first row, so
+  # they are set by odb rather than by place_macro.
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set_origin [$block findInst u_bank$bank] {*}[bank_origin $bank]
+  }
+  set_origin [$block findInst u_drain] {*}[drain_origin]
+
+  lassign [drain_origin] x y
+  lassign [block_size accb_drain] width height
+  lassign [keepout_box] x0 y0 x1 y1
+  lassign [block_size accb_bank] bank_width bank_height
+  if {[lindex [bank_origin 3] 1] + $bank_height > $die_height + 1e-6} {
+    error "bank stack is taller than the die"
+  }
+  if {$x < [east_column] - 1e-6 || $y < 0} {
+    error "drain doesn't fit in the east column"
+  }
+
+  # The monitor's corner takes no cells and no wires on M1 to M7.
+  set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $scale)}}]
+  odb::dbBlockage_create $block {*}$box
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+  }
+  # Rows are cut back to the keep-out's west edge, since tapcell would
+  # otherwise fill them with taps and row ends.
+  lassign $box box_x0 box_y0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $box_y0 || [$row_box xMax] <= $box_x0} continue
+    set site  [$row getSite]
+    set pitch [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [expr {($box_x0 - $origin_x) / $pitch}]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $pitch
+    }
+  }
+
+  puts [format "keep-out %.3f x %.3f um, %.1f%% of the die" [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
+    [expr {100.0 * ($x1 - $x0) * ($y1 - $y0) / ($die_width * $die_height)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# A top pin that feeds a partition pin is set at the height of that pin, so
+# that the wire between them runs straight across the staging strip.
+proc pin_height {inst pin} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst] findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  return [um $y]
+}
+
+proc place_block_pins {} {
+  global die_width die_height pin_layer_hor pin_layer_ver strip_width vertical_channel
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set depth 0.240
+  set width [um [[[ord::get_db_tech] findLayer $pin_layer_hor] getWidth]]
+
+  # Array sums, each beside its bank's operand pin
+  for {set bank 0} {$bank < 4} {incr bank} {
+    for {set bit 0} {$bit < 256} {incr bit} {
+      set y [pin_height u_bank$bank "in_sum\[$bit\]"]
+      place_pin -pin_name "arr_sum\[[expr {256 * $bank + $bit}]\]" -layer $pin_layer_hor \
+        -location [list 0.0 $y] -pin_size [list $depth $width] -force_to_die_boundary -placed_status
+    }
+  }
+
+  # Row fields and ready in the channel between banks 1 and 2
+  lassign [bank_origin 2] x y
+  set names [concat arr_valid [port_names arr_row*] [port_names arr_class*] arr_last arr_ready]
+  place_pins_along $names west $pin_layer_hor [expr {$y - 5.0}] $y
+
+  # Results, each beside the drain's output pin
+  foreach name [port_names res_data*] {
+    regexp {\[(\d+)\]} $name -> bit
+    set y [pin_height u_drain "out_data\[$bit\]"]
+    place_pin -pin_name $name -layer $pin_layer_hor -location [list $die_width $y] \
+      -pin_size [list $depth $width] -force_to_die_boundary -placed_status
+  }
+  set y [pin_height u_drain out_valid]
+  place_pins_along {res_valid res_ready} east $pin_layer_hor [expr {$y - 1.0}] [expr {$y - 0.2}]
+
+  # Exponents above the vertical channel, west of the keep-out
+  set west [expr {[east_column] - $vertical_channel}]
+  set names [concat exp_valid [port_names exp_index*] [port_names exp_value*] exp_ready]
+  place_pins_along $names north $pin_layer_ver [expr {$west + 0.5}] [expr {[east_column] - 0.5}]
+
+  # Clocks, resets, ring and scan on the south edge east of the banks
+  set names [concat core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode \
+    [port_names ring_in*] [port_names ring_out*] [port_names scan_in*] [port_names scan_out*]]
+  place_pins_along $names south $pin_layer_ver [expr {$west + 0.5}] [expr {$die_width - 0.5}]
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M7 straps over everything but the keep-out join the partitions' M6 pins.
+proc add_block_grid {} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {accb_bank accb_drain}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+}

@@ -1,0 +1,187 @@
+# ============================================================================
+# common.tcl : kit views, corners and stage databases
+# ============================================================================
+
+set design   $::env(DESIGN)
+set stage    $::env(STAGE)
+set platform $::env(PLATFORM_DIR)
+set build    build/$design
+set reports  $build/reports
+
+set_thread_count $::env(THREADS)
+source flow/$design/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Liberty of one corner (SS, TT or FF): all three Vt flavours, the SRAM's
+# typical-only view, and the placed partitions' views at the top.
+proc corner_libs {corner} {
+  global platform macro_masters hard_blocks
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend files {*}[glob build/kit/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]
+    }
+  }
+  foreach master $macro_masters {
+    lappend files $platform/lib/NLDM/$master.lib
+  }
+  foreach block $hard_blocks {
+    lappend files build/$block/views/${block}_[string tolower $corner].lib
+  }
+  return $files
+}
+
+proc read_physical {} {
+  global platform macro_masters hard_blocks
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+  foreach block $hard_blocks {
+    read_lef build/$block/views/$block.lef
+  }
+}
+
+# One corner gives plain reports; two get their own names.
+proc read_timing {{corners {SS}}} {
+  global platform
+  source $platform/liberty_suppressions.tcl
+  if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+    foreach corner $corners {
+      foreach file [corner_libs $corner] {
+        read_liberty -corner [string tolower $corner] $file
+      }
+    }
+  } else {
+    foreach file [corner_libs $corners] {
+      read_liberty $file
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitic estimates
+# ----------------------------------------------------------------------------
+
+proc read_constraints {} {
+  global design platform
+  read_sdc constraints/$design.func.sdc
+  source $platform/setRC.tcl
+}
+
+proc set_layers {} {
+  global top_route_layer
+  set_routing_layers -signal M2-$top_route_layer -clock M4-$top_route_layer
+  set_global_routing_layer_adjustment M2-$top_route_layer 0.25
+}
+
+# Signals are LVT. RVT and SLVT stay out of repair until a stage lets them in,
+# and the kit's weak and scan-less variants are never used.
+proc restrict_cells {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICG*}]
+  set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+}
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+
+proc load_stage {name {corners {SS}}} {
+  global build
+  read_db $build/$name.odb
+  read_timing $corners
+  read_constraints
+  set_layers
+  restrict_cells
+}
+
+proc save_stage {} {
+  global build stage
+  write_db $build/$stage.odb
+}
+
+proc report_stage_timing {} {
+  global reports stage
+  set file $reports/$stage.timing.rpt
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $file
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+}
+
+proc report_stage_area {} {
+  report_design_area
+}
+
+# ----------------------------------------------------------------------------
+# Pin placement
+# ----------------------------------------------------------------------------
+
+proc bus_bits {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Port names that match a pattern, in bus order
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Spread pins evenly along one edge between two coordinates (um), each on a
+# routing track of the layer. West and east pins take a horizontal layer,
+# north and south pins a vertical one.
+proc place_pins_along {names side layer from to} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$side in {west east}} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set low  [expr {round($from * $scale)}]
+  set high [expr {round($to * $scale)}]
+  set usable {}
+  foreach track $tracks {
+    if {$track >= $low && $track <= $high} { lappend usable $track }
+  }
+  set count [llength $names]
+  if {$count == 0} return
+  if {2 * $count > [llength $usable]} {
+    error "$count pins don't fit on $layer between $from and $to"
+  }
+  set depth 0.240
+  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($scale)}]
+  set index 0
+  foreach name $names {
+    set track [lindex $usable [expr {int(($index + 0.5) * [llength $usable] / $count)}]]
+    set along [expr {$track / double($scale)}]
+    switch $side {
+      west  { set location [list 0.0 $along]; set size [list $depth $width] }
+      east  { set location [list [expr {[$die xMax] / double($scale)}] $along]; set size [list $depth $width] }
+      south { set location [list $along 0.0]; set size [list $width $depth] }
+      north { set location [list $along [expr {[$die yMax] / double($scale)}]]; set size [list $width $depth] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
+    incr index
+  }
+}

@@ -1,0 +1,53 @@
+# ============================================================================
+# pdn.tcl : power grid
+# ============================================================================
+
+source flow/lib/common.tcl
+load_stage 2_5_tap
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Cell grid
+# ----------------------------------------------------------------------------
+
+# Rails on M1 and M2, straps on M5 and M6. The M5 straps also cross the
+# SRAMs' M4 supply bars, and the M6 straps are the partition's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+if {[llength $macro_masters]} {
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# The top adds its partitions and its own upper straps.
+source flow/$design/floorplan.tcl
+if {[llength [info procs add_block_grid]]} {
+  add_block_grid
+}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage

@@ -1,0 +1,40 @@
+# Drain partition sign-off configuration
+include = "signoff/accb_drain.limits.toml"
+design  = "designs/accb_drain.json"
+
+[files]
+synth = "build/accb_drain/1_synth.v"
+odb   = "build/accb_drain/6_final.odb"
+gds   = "build/accb_drain/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/accb_drain.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/accb_drain.shift.sdc"]
+
+# Partition port budgets: every port is a register-to-register split, with
+# 40% of the period less uncertainty inside and a 20 ps hold budget.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.02, 0.517]
+output_ns = [-0.02, 0.517]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.02, 5.983]
+output_ns = [-0.02, 5.983]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains by location"

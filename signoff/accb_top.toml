@@ -1,0 +1,69 @@
+# Top level sign-off configuration
+include = "signoff/accb_top.limits.toml"
+design  = "designs/accb_top.json"
+
+[vars]
+bank_views  = "build/accb_bank/views"
+drain_views = "build/accb_drain/views"
+
+[files]
+synth = "build/accb_top/1_synth.v"
+odb   = "build/accb_top/6_final.odb"
+gds   = "build/accb_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/accb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/accb_top.shift.sdc"]
+
+# Hardened partitions
+[[macro]]
+name = "accb_bank"
+lef  = "$bank_views/accb_bank.lef"
+gds  = "build/accb_bank/6_final.gds"
+lib  = { slow = "$bank_views/accb_bank_ss.lib", fast = "$bank_views/accb_bank_ff.lib" }
+
+[[macro]]
+name = "accb_drain"
+lef  = "$drain_views/accb_drain.lef"
+gds  = "build/accb_drain/6_final.gds"
+lib  = { slow = "$drain_views/accb_drain_ss.lib", fast = "$drain_views/accb_drain_ff.lib" }
+
+# The SRAM inside the bank; the kit's model has other ports than its LEF.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains by location"
+
+# Resets and the register crossing
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets from the ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_ctrl.cross_req", "u_ring_cross.cross_ack"]
+reason = "four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring_ctrl.cross_write", "u_ring_ctrl.cross_addr", "u_ring_ctrl.cross_wdata",
+            "u_ring_cross.cross_status", "u_ring_cross.cross_rdata"]
+gated_by = ["u_ring_cross.u_req_sync.stage2", "u_ring_ctrl.u_ack_sync.stage2"]
+reason   = "request and response fields are held from before the request rises until the acknowledge is seen"
