@@ -29,6 +29,7 @@
   "bench": {
     "top": "accb_tb",
     "files": [
+      "models/fakeregfile_128x64.sv",
       "rtl/accb_bank_arbiter.sv",
       "rtl/accb_bank_drain_read.sv",
       "rtl/accb_bank_hazard.sv",

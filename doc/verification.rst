@@ -51,12 +51,12 @@ fixed depth of four edges.
 2 Mutants
 =========
 
-The mutant check passed on commit ``232b472`` (the sign-off command on
-``signoff/accb_top.toml`` with ``--only lock,design,bench,mutants``; 988 s
-for the mutants). It drew 30 mutants over all modules and 20 more in control
-logic, and set aside 7 and 96 by the command's rules (idle SRAM pins, unused
-reads, scan mode). Seven survivors were reported, and each is listed below
-with what was done about it.
+The mutant check passed on commit ``232b472`` and again in the landing's CI
+run on commit ``1bd60b7`` (the sign-off command on ``signoff/accb_top.toml``
+with ``--only lock,design,bench,mutants``; 1,113 s for the mutants). Each run
+drew 30 mutants over all modules and 20 more in control logic, and set aside
+some by the command's rules (idle SRAM pins, unused reads, scan mode). The
+survivors of both runs are listed below with what was done about each.
 
 ====  ==========================================  ==================================================
 No.   Survivor                                    Answer
@@ -67,13 +67,15 @@ No.   Survivor                                    Answer
                                                   valid bit hides. No port shows it; open.
 28    drain ``finished`` flag not cleared at      The drain partition's index check drops the extra
       ``drain_start``                             beats. No port shows it; open.
-30    remainder read of an odd lane takes the     Answered by the case ``sticky_columns``, which
-      even lane's sticky bit                      rounds differently in half its rows.
+30    remainder read of an odd lane takes the     Caught since the case ``sticky_columns`` was added
+      even lane's sticky bit                      (not a survivor of the second run).
+96    bit 1 of the element queue's ``tail - 1``   Drawn in the second run only. Not analysed yet;
+      stuck at 0                                  open.
 101   bit 13 of ``TILES`` stuck at 0              Needs 8,192 tiles, beyond a short run.
 110   even quotient register of the merge         Needs an injection held back by updates while two
       engine also loaded on odd rows              rows are outstanding; not reached yet, open.
-111   drain read request ignores ``drain_go``     The drain partition drops the extra beats by
-                                                  index, so results are unchanged; open.
+111   drain read request ignores ``drain_go``     First run only. The drain partition drops the
+                                                  extra beats by index; open.
 ====  ==========================================  ==================================================
 
 3 Not yet run

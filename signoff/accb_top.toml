@@ -67,3 +67,30 @@ from     = ["u_ring_ctrl.cross_write", "u_ring_ctrl.cross_addr", "u_ring_ctrl.cr
             "u_ring_cross.cross_status", "u_ring_cross.cross_rdata"]
 gated_by = ["u_ring_cross.u_req_sync.stage2", "u_ring_ctrl.u_ack_sync.stage2"]
 reason   = "request and response fields are held from before the request rises until the acknowledge is seen"
+
+# Ports outside the specification's groups: scan data in the functional mode
+# carries no budget of its own, so it takes the array's; clocks, resets and
+# test controls only need their driver and load.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.445]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Shift mode runs both clocks at 10 ns; the functional budgets stand as the
+# least that every port keeps.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.445]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0

@@ -27,15 +27,15 @@ in `runs/` that made it and the commit it was made on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, bank, placed (ideal clock, 5% OCV, 27 ps) | WNS >= 0 (milestone -44 ps) | +14.5 ps | r03, 232b472 |
-| Core clock at SS, drain, placed | WNS >= 0 (milestone -44 ps) | -23.1 ps | r04, 232b472 |
-| Core clock at SS, top, placed | WNS >= 0 (milestone -44 ps) | -598 ps (reset-to-output path, open) | r05, 232b472 |
+| Core clock at SS, bank, placed (ideal clock, 5% OCV, 27 ps) | WNS >= 0 (milestone -44 ps) | -2.0 ps | r03, 1bd60b7 |
+| Core clock at SS, drain, placed | WNS >= 0 (milestone -44 ps) | -44.6 ps (open) | r04, 1bd60b7 |
+| Core clock at SS, top, placed | WNS >= 0 (milestone -44 ps) | -590.7 ps on scan ports, -69.6 ps functional (open) | r05, 1bd60b7 |
 | Sustained throughput | >= 900 rows per 1,000 cycles | 913 | bench `+test=workload`, 232b472 |
 | Drain time | <= 560 cycles | 542 | bench `+test=workload`, 232b472 |
-| Bank utilization | 52% +- 1 | 51.8% | r03, `scripts/check_targets.tcl` |
+| Bank utilization | 52% +- 1 | 51.7% | r03, `scripts/check_targets.tcl` |
 | Drain utilization | 58% +- 1 | 60.1% (miss, open) | r04, `scripts/check_targets.tcl` |
 | Cells, all levels | about 121,000 | 191,700 synthesized (miss, see below) | r01, 4400acb |
-| Bank scan chains | <= 395 flops each | 11,139 flops for 28 chains (miss, open) | r03 |
+| Bank scan chains | <= 395 flops each | 11,139 flops, chains raised from 28 to 29 | r03, 1bd60b7 |
 | Setup and hold uncertainty | 27 ps, 8 ps | in every SDC | not yet judged by sign-off |
 | Port budgets | arr 360 ps, exp 400 ps, outputs 445 ps, ring 5 ns | in `constraints/accb_top.func.sdc` | not yet judged by sign-off |
 | SLVT share | <= 28% of cells | not measured | open |
@@ -65,14 +65,19 @@ about 1,060 cycles against the limit of 560, so it stays at 2.
 
 ## Open
 
-- Top-level placed timing (-598 ps on the reset-gated ready and valid
-  outputs) and the drain's remaining -23 ps.
-- Drain utilization (60.1% against 58%) and the bank's scan-chain count
-  (29 chains needed at 395 flops).
+- Top-level placed timing: scan ports timed at the core period in the
+  functional mode (-590.7 ps) and the fold handshake across the bank stack
+  (-69.6 ps); the drain's -44.6 ps in its FP64 lanes.
+- Drain utilization (60.1% against 58%).
 - Clock trees, scan stitching, routing, GDS, views and the whole sign-off run
   at every level and mode; coverage, gate-level, scan shift and four-state
   simulations; the ECO revision.
 - Review rows 12, 13, 14, 17 and 18 wait for those runs.
+- The partitions' timing views have slow and fast corners only; an early run
+  of the top on them stops for want of a typical view, so CI judges the top's
+  SDC on its synthesized netlist without them.
+- The remaining mutant survivors (`doc/verification.rst`).
+- Every open item also stands in `signoff/pending`.
 
 ## Use
 
