@@ -62,12 +62,12 @@ The findings are listed in the table below.
      - Flops behind closed clock gates miss the synchronous reset
      - serious
      - Every gate's enable includes the synchronous reset of the registers it gates (spec 5.2)
-     - ``resets_together``, four-state simulation
+     - ``resets_together``; four-state simulation (open)
    * - 8
      - SRAM channel of 8 um cannot hold the interface registers
      - serious
      - Channel of about 10 um with the 80 input registers per SRAM; read data registered in the lanes
-     - bank floorplan and global placement (``runs/``)
+     - run r03, channel occupancy in ``doc/floorplan.rst`` section 2.2
    * - 9
      - Tenth fold frees a slot no class uses
      - minor
@@ -82,7 +82,7 @@ The findings are listed in the table below.
      - Bank stack taller than the die
      - minor
      - Outline derived from the first synthesis (``doc/floorplan.rst``)
-     - top floorplan (``runs/``)
+     - run r05
    * - 12
      - Hold across partition edges has no margin
      - minor
