@@ -89,7 +89,9 @@ The test command is `make ci`. It runs the model self-test, the bench and
 mutants of the top through `signoff run`, the bench of each partition, the
 bank's flow through global placement with its constraint and supply checks,
 `signoff run --early` on every level, and the floorplan and scan target check
-on the placed bank, together with that check's failure on a turned SRAM.
+on the placed bank, together with that check's failure on a turned SRAM. A
+run of `.ci/run` on a clean clone of commit ed567e4 passed in 30 minutes
+(`ci: 7 passed, 0 failed`), 16 of them in the mutant check.
 
 Other targets: `make place` (all levels through global placement),
 `make LEVEL-place`, `make early`, `make model`.
