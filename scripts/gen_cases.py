@@ -222,6 +222,19 @@ def class_digits(total):
     return digits
 
 
+def tie_tile(totals):
+    # One chunk per class from exact element totals, with the exponents that
+    # both tie cases use
+    rows = []
+    digits = [[class_digits(total) for total in line] for line in totals]
+    for klass in range(model.TOP_CLASS + 1):
+        for r in range(32):
+            rows.append((r, klass, False, [digits[r][c][klass] & 0xFFFFFFFF for c in range(32)]))
+    rows[-1] = rows[-1][:2] + (True,) + rows[-1][3:]
+    exponents = [1023 - r for r in range(32)] + [1023 + c // 4 for c in range(32)]
+    return rows, exponents
+
+
 def sticky_tie():
     # Row r holds M x 2^s with M = 2^52 + 1 + r // 4 and s = 49 + r mod 4, so
     # one ulp of the result is 2^s. Columns 0 to 7 and 16 to 23 add half an ulp,
@@ -238,14 +251,7 @@ def sticky_tie():
             line.append((value if c < 16 else -value) + dropped[c % 8])
         totals.append(line)
 
-    rows = []
-    digits = [[class_digits(total) for total in line] for line in totals]
-    for klass in range(model.TOP_CLASS + 1):
-        for r in range(32):
-            rows.append((r, klass, False, [digits[r][c][klass] & 0xFFFFFFFF for c in range(32)]))
-    rows[-1] = rows[-1][:2] + (True,) + rows[-1][3:]
-    exponents = [1023 - r for r in range(32)] + [1023 + c // 4 for c in range(32)]
-    return rows, exponents
+    return tie_tile(totals)
 
 
 def sticky_columns():
@@ -262,14 +268,7 @@ def sticky_columns():
             line.append((exact if (c // 2) % 2 == 0 else -exact) + dropped)
         totals.append(line)
 
-    rows = []
-    digits = [[class_digits(total) for total in line] for line in totals]
-    for klass in range(model.TOP_CLASS + 1):
-        for r in range(32):
-            rows.append((r, klass, False, [digits[r][c][klass] & 0xFFFFFFFF for c in range(32)]))
-    rows[-1] = rows[-1][:2] + (True,) + rows[-1][3:]
-    exponents = [1023 - r for r in range(32)] + [1023 + c // 4 for c in range(32)]
-    return rows, exponents
+    return tie_tile(totals)
 
 
 def random_products(seed):
