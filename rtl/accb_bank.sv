@@ -424,15 +424,27 @@ module accb_bank
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a register's power-up value
+  // is not a fault and a gate-level run starts from random states.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_seen <= reset_seen | !reset_n;
+  end
+
   // Every SRAM write is the fourth edge after exactly one writing grant, and
   // grants are one per cycle, so no write port is used twice in a cycle.
   always @(posedge core_clk) begin
-    if (reset_n && $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4)) begin
+    if (reset_seen && reset_n && $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4)) begin
       write_port_once: assert (write_enables == {8{$past(grant_write, 4)}});
     end
-    if (reset_n) begin
+    if (reset_seen && reset_n) begin
       one_operation_per_stage: assert ((32'(s4_update) + 32'(s4_inject) + 32'(s4_fold) + 32'(s4_drain) + 32'(s4_marker)) <= 1);
     end
   end
+`endif
 
 endmodule

@@ -86,14 +86,26 @@ module accb_bank_arbiter (
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a register's power-up value
+  // is not a fault and a gate-level run starts from random states.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (reset_n) begin
+    reset_seen <= reset_seen | !reset_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (reset_seen && reset_n) begin
       one_requester: assert ((32'(grant_drain) + 32'(grant_s1) + 32'(grant_merge)) <= 1);
       skid_free_on_transfer: assert (!(transfer && skid_valid));
     end
-    if (reset_n && $past(reset_n)) begin
+    if (reset_seen && reset_n && $past(reset_n)) begin
       s1_wait_one_cycle: assert (!$past(s1_valid && !grant_s1) || grant_s1);
     end
   end
+`endif
 
 endmodule

@@ -229,12 +229,24 @@ module accb_bank_merge (
   // Assertions
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a register's power-up value
+  // is not a fault and a gate-level run starts from random states.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (reset_n) begin
+    reset_seen <= reset_seen | !reset_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (reset_seen && reset_n) begin
       no_request_without_fold: assert (fold_req_q || !merge_request);
       two_rows_outstanding: assert (outstanding <= 6'd2);
       injection_row_order: assert (!s4_inject || ({1'b0, s4_row} == written_rows + {5'd0, s5_inject}));
     end
   end
+`endif
 
 endmodule

@@ -273,11 +273,23 @@ module accb_drain
     end
   end
 
-  lanes_in_step: assert property (@(posedge core_clk) disable iff (!reset_n)
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a register's power-up value
+  // is not a fault and a gate-level run starts from random states.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_seen <= reset_seen | !reset_n;
+  end
+
+  lanes_in_step: assert property (@(posedge core_clk) disable iff (!reset_n || !reset_seen)
     stage_valid == {DRAIN_LANES{stage_valid[0]}});
 
-  results_in_order: assert property (@(posedge core_clk) disable iff (!reset_n || start)
+  results_in_order: assert property (@(posedge core_clk) disable iff (!reset_n || !reset_seen || start)
     head_index == delivered + (out_valid ? (GROUP_BITS+2)'(2 / DRAIN_LANES) : '0)
                   + (GROUP_BITS+2)'(in_lanes) + (GROUP_BITS+2)'(upper_pending));
+`endif
 
 endmodule

@@ -158,14 +158,26 @@ module accb_drain_intake
   // Checks
   // --------------------------------------------------------------------------
 
-  banks_in_step: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a register's power-up value
+  // is not a fault and a gate-level run starts from random states.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  banks_in_step: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     beat_valid == 4'h0 || beat_valid == 4'hF);
 
-  groups_in_step: assert property (@(posedge clk) disable iff (!rst_n)
+  groups_in_step: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     beat_valid == 4'h0 ||
     (beat_group == {4{beat_group[GROUP_BITS-1:0]}} && beat_slot == {4{beat_slot[1:0]}}));
 
-  complete_while_go: assert property (@(posedge clk) disable iff (!rst_n)
+  complete_while_go: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !complete || drain_go);
+`endif
 
 endmodule

@@ -113,7 +113,19 @@ module accb_drain_output
   // Checks
   // --------------------------------------------------------------------------
 
-  launch_on_ready: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a register's power-up value
+  // is not a fault and a gate-level run starts from random states.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  launch_on_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !out_valid || $past(ready));
+`endif
 
 endmodule

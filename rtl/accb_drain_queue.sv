@@ -118,13 +118,25 @@ module accb_drain_queue
   // Checks
   // --------------------------------------------------------------------------
 
-  push_fits: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a register's power-up value
+  // is not a fault and a gate-level run starts from random states.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  push_fits: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !push || count <= 4'(ENTRIES - GROUP));
 
-  count_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  count_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     count <= 4'(ENTRIES));
 
-  pointers_agree: assert property (@(posedge clk) disable iff (!rst_n)
+  pointers_agree: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (4 * int'(tail) + ENTRIES - DRAIN_LANES * int'(head)) % ENTRIES == int'(count) % ENTRIES);
+`endif
 
 endmodule

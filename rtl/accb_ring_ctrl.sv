@@ -183,10 +183,22 @@ module accb_ring_ctrl
   // Assertions
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a register's power-up value
+  // is not a fault and a gate-level run starts from random states.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge ring_clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
   // A second response is never waiting while the first one still is.
   a_single_pending : assert property (
-    @(posedge ring_clk) disable iff (!rst_n)
+    @(posedge ring_clk) disable iff (!rst_n || !reset_seen)
     (complete || abort) |-> !pending
   );
+`endif
 
 endmodule

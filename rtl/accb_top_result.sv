@@ -136,9 +136,21 @@ module accb_top_result (
   // Assertions
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a register's power-up value
+  // is not a fault and a gate-level run starts from random states.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
   a_no_overflow : assert property (
-    @(posedge core_clk) disable iff (!rst_n)
+    @(posedge core_clk) disable iff (!rst_n || !reset_seen)
     store_count <= 3'(STORE)
   );
+`endif
 
 endmodule
