@@ -5,7 +5,7 @@
 set design   $::env(DESIGN)
 set stage    $::env(STAGE)
 set platform $::env(PLATFORM_DIR)
-set build    build/$design
+set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set reports  $build/reports
 
 set_thread_count $::env(THREADS)
@@ -157,6 +157,40 @@ proc report_stage_area {} {
 }
 
 # ----------------------------------------------------------------------------
+# Supply straps
+# ----------------------------------------------------------------------------
+
+# M5 and M6 straps stand on a 5.4 um pitch, centred on the core so that
+# both ends keep at least strap_margin clear. An M5 strap at the edge put
+# its via stack on the M4 edge pins (r09).
+set strap_pitch  5.4
+set strap_margin 1.62
+set strap_pair   {M5 0.312 M6 0.672}
+
+proc strap_offset {length layer} {
+  global strap_pitch strap_margin strap_pair
+  set pair  [dict get $strap_pair $layer]
+  set count [expr {int(floor(($length - 2 * $strap_margin - $pair) / $strap_pitch))}]
+  return [expr {round(($length - $count * $strap_pitch - $pair) / 2 / 0.004) * 0.004}]
+}
+
+# M5 strap spans in x (um), for pins that must keep off them
+proc m5_strap_spans {} {
+  global strap_pitch strap_pair
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set x0    [expr {[$core xMin] / double($scale)}]
+  set width [expr {[$core dx] / double($scale)}]
+  set pair  [dict get $strap_pair M5]
+  set spans {}
+  for {set x [expr {$x0 + [strap_offset $width M5]}]} {$x + $pair <= $x0 + $width} {set x [expr {$x + $strap_pitch}]} {
+    lappend spans [list $x [expr {$x + $pair}]]
+  }
+  return $spans
+}
+
+# ----------------------------------------------------------------------------
 # Pin placement
 # ----------------------------------------------------------------------------
 
@@ -194,9 +228,21 @@ proc place_pins_along {names side layer from to} {
   }
   set low  [expr {round($from * $scale)}]
   set high [expr {round($to * $scale)}]
+  set blocked {}
+  if {$layer eq "M5"} {
+    foreach span [m5_strap_spans] {
+      lassign $span x0 x1
+      lappend blocked [expr {round(($x0 - 0.1) * $scale)}] [expr {round(($x1 + 0.1) * $scale)}]
+    }
+  }
   set usable {}
   foreach track $tracks {
-    if {$track >= $low && $track <= $high} { lappend usable $track }
+    if {$track < $low || $track > $high} continue
+    set free 1
+    foreach {x0 x1} $blocked {
+      if {$track >= $x0 && $track <= $x1} { set free 0 }
+    }
+    if {$free} { lappend usable $track }
   }
   set count [llength $names]
   if {$count == 0} return
