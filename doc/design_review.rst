@@ -66,8 +66,8 @@ The findings are listed in the table below.
    * - 8
      - SRAM channel of 8 um cannot hold the interface registers
      - serious
-     - Channel of about 10 um with the 80 input registers per SRAM; read data registered in the lanes
-     - run r03, channel occupancy in ``doc/floorplan.rst`` section 2.2
+     - Channel of 14.04 um with the 80 input registers per SRAM; read data registered in the lanes. A 10 um channel held the registers (r03) but its mouth overflowed in global route (r11)
+     - runs r03 and r11, ``doc/floorplan.rst`` section 2.2
    * - 9
      - Tenth fold frees a slot no class uses
      - minor

@@ -21,7 +21,10 @@ placement grid of 0.054 um (site) by 0.27 um (row). Areas are LEF areas.
 Utilization is the standard-cell area (taps and row ends included) plus
 macro area, over the core area. Scan flops count at their own size, since
 every plain flop is replaced by an SDFH of the same drive before placement.
-Placed, the bank comes to 52.0% and the drain to 57.9%.
+Utilization is a floorplan target and is judged on the placed partition,
+before the clock tree. The tree's gate copies and the hold buffers add
+about five points after it (58% and 64% in runs r06 and r09), which the
+partitions route with.
 
 2 Bank partition
 ================
@@ -48,28 +51,41 @@ The core is 178.956 um wide and 94.77 um (351 rows) tall, which gives
 rail on the die edge gets no via from the straps, so the die is
 178.956 x 95.31 um. The height is the smallest for which the top's east
 column still holds the keep-out, the drain and the top's own logic at an
-aspect ratio of 1.6 (section 4.1).
+aspect ratio of 1.6 (section 4.1). Placed with the one-row floorplan below,
+the bank comes to 52.4% (run r11).
 
-2.2 SRAM rows and channels
---------------------------
+2.2 SRAM row and channels
+-------------------------
 
-The eight SRAMs stand in two rows of four, flush with the south and north
-die edges. The SRAM of lane l is in the south row for l = 0 to 3 and in the
-north row for l = 4 to 7. Lanes 2g and 2g+1 form column group g, which the
-drain reads together, and their SRAMs form a facing pair: the even lane's
-macro is mirrored (MY) and the odd lane's is not (R0), so that both M4 pin
-edges face one channel of 10.044 um (186 sites). The geometry is given below.
+The eight SRAMs stand in one row, flush with the north die edge and centred
+on it, lane 0 at the west. Lanes 2g and 2g+1 form column group g, which
+the drain reads together, and their SRAMs form a facing pair: the even
+lane's macro is mirrored (MY) and the odd lane's is not (R0), so that both
+M4 pin edges face one channel of 14.04 um (260 sites). Neighbouring pairs
+stand back to back, 2.16 um apart. The geometry is given below.
 
 ==========================  =========================================
 Item                        Value
 ==========================  =========================================
-Pair width                  2 x 8.36 + 10.044 = 26.764 um
-West input band             12.096 um
-East drain band             12.096 um
-Pair centres                at 1/4 and 3/4 of the width between bands
-Middle band height          95.31 - 2 x 33.6 = 28.11 um
+Pair width                  2 x 8.36 + 14.04 = 30.76 um
+SRAM row                    4 x 30.76 + 3 x 2.16 = 129.52 um
+SRAM row west edge          24.732 um
+Free band below the row     95.31 - 33.6 = 61.71 um
 Macro halo                  1.0 um (rows cut, no cells)
 ==========================  =========================================
+
+The first floorplan had two rows of four, flush with the south and north
+edges. An SRAM blocks M1 to M4, so every horizontal wire of the lanes
+beside a row had only M6 to cross it, and global route overflowed by
+30,196 over the four pairs, with 14,462 left at a layer adjustment of 0
+(r07). With one row, every lane's operand and drain wires run east and
+west in the free band, and only the SRAMs' own data leaves each channel
+southwards. That data (142 signals an SRAM) leaves through the channel's
+mouth on M3 and M5. With channels of 10.044 um the mouths overflowed
+vertically by up to 1,567 in a 10 um square, and pins beside the SRAM row
+sent wires round the row's ends, which overflowed there (3,392 at the west
+end and 2,380 at the east), in a trial global route (r11). The channels
+are therefore 14.04 um wide and every pin stands below the row.
 
 Each channel is an exclusive placement region that takes only the cells
 that drive its two SRAMs' inputs: the read and write address, enable and
@@ -82,16 +98,17 @@ data leaves the channel to the lane registers outside it.
 --------
 
 The bank has 533 signal pins, all on M4, which is horizontal, on the west
-and east edges. North and south edges are SRAM edges and stay free of pins.
-Each pin takes at least two M4 tracks (0.096 um), as the table below shows.
+and east edges, spread evenly from 1 um above the south edge to 1 um below
+the SRAM row (60.71 um). The north edge is an SRAM edge and the south edge
+faces the next bank, so both stay free of pins. Each pin takes at least two
+M4 tracks (0.096 um), as the table below shows.
 
 ==========  ===========================================  ======  =====================
 Edge        Ports                                        Pins    Tracks used / free
 ==========  ===========================================  ======  =====================
-West, S     ``in_sum`` of lanes 0 to 3                   128     256 / 658
-West, mid   request fields and ``in_ready``              10      20 / 544
-West, N     ``in_sum`` of lanes 4 to 7                   128     256 / 658
-East        drain bus, sequencer controls, clock, reset  267     534 / 1,944
+West        ``in_sum`` of lanes 0 to 3, request fields   266     532 / 733
+            and ``in_ready``, ``in_sum`` of lanes 4 to 7
+East        drain bus, sequencer controls, clock, reset  267     534 / 731
             and scan
 ==========  ===========================================  ======  =====================
 

@@ -175,16 +175,16 @@ if {$design eq "accb_bank"} {
     fail "[llength $macros] SRAMs instead of 8"
   }
 
-  # Each SRAM sits flush with the north or south edge, and its M4 pin edge
-  # faces the pin edge of its partner across a channel of about 10 um.
+  # Each SRAM sits flush with the north edge, and its M4 pin edge
+  # faces the pin edge of its partner across a channel of about 14 um.
   foreach inst $macros {
     set box    [$inst getBBox]
     set orient [$inst getOrient]
     if {$orient ni {R0 MY MX R180}} {
       fail "[$inst getName] has orientation $orient"
     }
-    if {[$box yMin] != [$die yMin] && [$box yMax] != [$die yMax]} {
-      fail "[$inst getName] is not flush with the north or south edge"
+    if {[$box yMax] != [$die yMax]} {
+      fail "[$inst getName] is not flush with the north edge"
     }
     set pins_west [expr {$orient in {R0 MX}}]
     set partner ""
@@ -200,12 +200,12 @@ if {$design eq "accb_bank"} {
       } else {
         continue
       }
-      if {$gap >= 8.0 && $gap <= 12.0} {
+      if {$gap >= 12.0 && $gap <= 16.0} {
         set partner [$other getName]
       }
     }
     if {$partner eq ""} {
-      fail "[$inst getName] has no facing partner 8 to 12 um across its pin edge"
+      fail "[$inst getName] has no facing partner 12 to 16 um across its pin edge"
     }
   }
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : bank SRAM rows, pin channels and edge pins
+# floorplan.tcl : bank SRAM row, pin channels and edge pins
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -9,8 +9,8 @@
 set sram_master   fakeregfile_128x64
 set sram_width    8.36
 set sram_height   33.6
-set channel_width 10.044
-set edge_band     12.096
+set channel_width 14.04
+set pair_gap      2.16
 
 # Lane of an SRAM from its instance name (g_lane[N].u_sram.u_macro)
 proc sram_lanes {} {
@@ -27,21 +27,20 @@ proc sram_lanes {} {
   return $lanes
 }
 
-# Lanes 0 to 3 are the south row and 4 to 7 the north row. Column group g
-# (lanes 2g and 2g+1) is one facing pair: the even lane is mirrored (MY) so
-# that both pin edges face the channel between them.
+# The eight SRAMs stand in one row, centred on the north edge, lane 0 at
+# the west. Two rows, one on each edge, left the lanes beside them only M6
+# to cross the macros, and global route overflowed there (r07). Lanes 2g
+# and 2g+1 are one facing pair: the even lane is mirrored (MY) so that both
+# pin edges face the channel between them.
 proc lane_origin {lane} {
-  global die_width die_height sram_width sram_height channel_width edge_band
-  set row  [expr {$lane / 4}]
-  set pair [expr {($lane / 2) % 2}]
-  set side [expr {$lane % 2}]
-  set usable      [expr {$die_width - 2 * $edge_band}]
-  set pair_width  [expr {2 * $sram_width + $channel_width}]
-  set pair_center [expr {$edge_band + $usable * (2 * $pair + 1) / 4.0}]
-  set pair_west   [expr {round(($pair_center - $pair_width / 2) / 0.054) * 0.054}]
-  set x [expr {$pair_west + $side * ($sram_width + $channel_width)}]
-  set y [expr {$row == 0 ? 0.0 : $die_height - $sram_height}]
-  return [list $x $y]
+  global die_width die_height sram_width sram_height channel_width pair_gap
+  set pair_width [expr {2 * $sram_width + $channel_width}]
+  set row_width  [expr {4 * $pair_width + 3 * $pair_gap}]
+  set row_west   [expr {round(($die_width - $row_width) / 2 / 0.054) * 0.054}]
+  set pair       [expr {$lane / 2}]
+  set side       [expr {$lane % 2}]
+  set x [expr {$row_west + $pair * ($pair_width + $pair_gap) + $side * ($sram_width + $channel_width)}]
+  return [list $x [expr {$die_height - $sram_height}]]
 }
 
 proc lane_channel {lane} {
@@ -125,30 +124,17 @@ proc sram_input_cells {macro} {
 # Pins
 # ----------------------------------------------------------------------------
 
-# Operands enter on the west edge beside the row of their lane, with the
-# request fields in the middle band. Drain beats, sequencer controls, clock
+# Every pin stands below the SRAM row: pins beside it sent the lanes' wires
+# round the row's ends, where global route overflowed. Operands enter on
+# the west edge, lanes 0 to 3 below the request fields and lanes 4 to 7
+# above them. Drain beats, sequencer controls, clock
 # and scan leave on the east edge.
 proc place_block_pins {} {
-  global die_width die_height sram_height pin_layer_hor
-  set south_top [expr {$sram_height}]
-  set north_bottom [expr {$die_height - $sram_height}]
-
-  set south {}
-  set north {}
-  for {set lane 0} {$lane < 8} {incr lane} {
-    for {set bit 0} {$bit < 32} {incr bit} {
-      if {$lane < 4} {
-        lappend south "in_sum\[[expr {32 * $lane + $bit}]\]"
-      } else {
-        lappend north "in_sum\[[expr {32 * $lane + $bit}]\]"
-      }
-    }
-  }
-  place_pins_along $south west $pin_layer_hor 1.0 [expr {$south_top - 1.0}]
-  place_pins_along $north west $pin_layer_hor [expr {$north_bottom + 1.0}] [expr {$die_height - 1.0}]
-
+  global die_height sram_height pin_layer_hor
+  set below_row [expr {$die_height - $sram_height - 1.0}]
   set request [concat in_valid in_marker [bus_bits in_row 5] [bus_bits in_slot 2] in_ready]
-  place_pins_along $request west $pin_layer_hor [expr {$south_top + 1.0}] [expr {$north_bottom - 1.0}]
+  set west [concat [bus_bits in_sum 128] $request [lrange [bus_bits in_sum 256] 128 end]]
+  place_pins_along $west west $pin_layer_hor 1.0 $below_row
 
   set east [concat \
     [port_names scan_in*] [port_names scan_out*] scan_en rst_n \
@@ -156,6 +142,6 @@ proc place_block_pins {} {
     drain_start drain_end drain_go [port_names drain_resume*] core_clk \
     drain_valid [port_names drain_group*] [port_names drain_slot*] \
     [port_names drain_data*] [port_names drain_rem*]]
-  place_pins_along $east east $pin_layer_hor 1.0 [expr {$die_height - 1.0}]
+  place_pins_along $east east $pin_layer_hor 1.0 $below_row
 }
 
