@@ -520,9 +520,18 @@ register is clocked through the same number of stages as a free one. The
 tree builder otherwise gives each gated net a tree of its own and balances
 the gates only coarsely, which left 100 to 200 ps between register groups
 in the first tree of each partition (run r06). A copy's registers lie
-within 20 um (half perimeter), which keeps its clock pins' slew low. The
-SRAMs' 50 ps input hold is met by hold buffers, since taking their clock
-pins one buffer up the tree left slews of up to 185 ps at SS on them.
+within 20 um (half perimeter), which keeps its clock pins' slew low.
+
+The SRAMs' clock pins stay off the tree builder's trees. Each pin loads
+25 fF and needs 50 ps of hold at every corner, and on the builder's macro
+tree the SRAMs were clocked last, up to 519 ps after the edge against 296 ps
+for the earliest register, so that hold repair put five delay cells on
+every SRAM input and the bank missed setup by 121 ps through them. A spine
+of two stages from the clock port clocks them instead: a BUFx24 by the
+port drives one BUFx12f per SRAM, placed in the SRAM's channel beside its
+clock pins, and that drives the SRAM's two clock pins. The SRAMs are then
+clocked at about the same time as their input registers at SS (280 to
+310 ps), and hold repair puts 50 buffers on SRAM inputs in all.
 
 6 Floorplan
 ===========
@@ -536,7 +545,12 @@ Partitions route on M1 to M6 and the top on M1 to M7. Plain channels between
 partitions are at most 12 um wide.
 
 The outline and the partition sizes are derived from the first synthesis in
-``doc/floorplan.rst`` and ``runs/``.
+``doc/floorplan.rst``, and utilization is judged on the placed partition. In
+a bank the eight SRAMs stand in
+one row along the north edge, in facing pairs around their input-register
+channels, and the lanes, the input band and the drain read mux share the
+free band below them. Two rows along the north and south edges, as first
+planned, overflowed global route over the SRAMs (run r07).
 
 7 Power
 =======

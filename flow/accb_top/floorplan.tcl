@@ -17,7 +17,6 @@ set bank_channel      4.05
 set block_grid_x      0.432
 set block_grid_y      2.16
 set vertical_channel 10.044
-set drain_margin      4.0
 set drain_gap         5.4
 set keepout_share     0.10
 
@@ -52,13 +51,14 @@ proc bank_origin {bank} {
   return [list $strip_width [expr {$bank * ($height + $bank_channel)}]]
 }
 
-# The drain is set on the block grid, about drain_margin from the east edge
-# and at least drain_gap below the keep-out.
+# The drain is set on the block grid, just east of the vertical channel so
+# that its channel to the banks stays under 12 um, and at least drain_gap
+# below the keep-out.
 proc drain_origin {} {
-  global die_width drain_margin drain_gap
+  global drain_gap
   lassign [block_size accb_drain] width height
   lassign [keepout_box] x0 y0
-  set x [expr {ceil(($die_width - $drain_margin - $width) / $::block_grid_x) * $::block_grid_x}]
+  set x [expr {ceil([east_column] / $::block_grid_x) * $::block_grid_x}]
   set y [expr {floor(($y0 - $drain_gap - $height) / $::block_grid_y) * $::block_grid_y}]
   return [list $x $y]
 }

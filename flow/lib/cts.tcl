@@ -102,7 +102,7 @@ foreach gate $gates {
   $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 puts "clock gates: [llength $gates], clones added: $clones"
-detailed_placement
+detailed_placement -max_displacement {60 60}
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -113,16 +113,28 @@ detailed_placement
 set_wire_rc -clock -layer M5
 
 # Only the clock ports' nets get trees: behind a gate there is one short
-# net. Gates, SRAM clock pins and partition clock pins form the builder's
-# macro tree. A gate's clock pin loads about twice as much as a register's,
+# net. Gates and partition clock pins form the builder's macro tree. A gate's clock pin loads about twice as much as a register's,
 # so the macro tree's leaves take half as many pins.
 set root_nets {}
 foreach port {core_clk ring_clk} {
   set bterm [$block findBTerm $port]
   if {$bterm ne "NULL"} { lappend root_nets [[$bterm getNet] getName] }
 }
-clock_tree_synthesis \
-  -clk_nets                      $root_nets \
+# SRAM clock pins load 25 fF each and need 50 ps of hold at every corner,
+# since their view is typical only. On the macro tree they came last (519 ps
+# against 296 ps for the earliest register), and hold repair put five delay
+# cells on every SRAM input. They stay off the builder's trees and get a
+# spine of their own from the clock port after it (see below).
+set port_net [[$block findBTerm core_clk] getNet]
+set macro_clock_pins {}
+foreach pin [$port_net getITerms] {
+  if {[[[$pin getInst] getMaster] getName] in $macro_masters} {
+    lappend macro_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+set tree_options [list \
   -root_buf                      BUFx24_ASAP7_75t_L \
   -buf_list                      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
@@ -130,12 +142,74 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter  30 \
   -macro_clustering_size         8 \
   -macro_clustering_max_diameter 20 \
-  -repair_clock_nets
+  -repair_clock_nets]
+
+# A level with its own clock plan (the top, around its partitions' clock
+# pins) builds its trees in flow/LEVEL/clock.tcl.
+if {[file exists flow/$design/clock.tcl]} {
+  source flow/$design/clock.tcl
+} else {
+  clock_tree_synthesis -clk_nets $root_nets {*}$tree_options
+}
+
+# SRAM clock spine: one BUFx24 by the clock port drives a BUFx12f beside
+# each SRAM's clock pins, inside its channel. Two buffers from the port
+# clock the SRAMs ahead of the registers, which are five or six levels down
+# the builder's tree. A driver at the channel's mouth, 34 um from the pins,
+# added 110 ps of wire and clocked the SRAMs 40 ps after their registers.
+if {[llength $macro_clock_pins]} {
+  set scale [$block getDbUnitsPerMicron]
+  set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set inset [expr {5 * $scale}]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] sram_clock_root]
+  [$root findITerm A] connect $port_net
+  $root setLocation [expr {min(max([$port_box xMin], $inset), [[$block getCoreArea] xMax] - $inset)}] [$port_box yMin]
+  $root setPlacementStatus PLACED
+  set spine [odb::dbNet_create $block sram_clock]
+  $spine setSigType CLOCK
+  [$root findITerm Y] connect $spine
+
+  set macros {}
+  foreach pin $macro_clock_pins {
+    dict lappend macros [$pin getInst] $pin
+  }
+  dict for {macro pins} $macros {
+    set name "[$macro getName]_clock"
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $spine
+    [$driver findITerm Y] connect $net
+    foreach pin $pins {
+      $pin connect $net
+    }
+
+    # Beside the pins, 1.5 um into the channel that they face
+    set pin_box [[lindex $pins 0] getBBox]
+    set macro_box [$macro getBBox]
+    set side [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] ? -1 : 1}]
+    set x [expr {[$pin_box xMin] + $side * round(1.5 * $scale)}]
+    set y [expr {[$pin_box yMin] - round(0.5 * $scale)}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region eq "NULL"} continue
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          $group addInst $driver
+        }
+      }
+    }
+  }
+  puts "SRAM clock spine: [llength $macro_clock_pins] pins, [dict size $macros] drivers"
+}
 
 set ::clock_tree_built 1
 read_constraints
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-detailed_placement
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_connect
 
