@@ -51,7 +51,15 @@ $(KIT):
 run_openroad = mkdir -p build/$(1)/logs build/$(1)/reports && \
   DESIGN=$(1) STAGE=$(3) $(OPENROAD) flow/lib/$(2).tcl 2>&1 | tee build/$(1)/logs/$(3).log
 
-build/%/1_synth.v: flow/lib/synth.tcl flow/%/setup.tcl $(RTL) $(KIT)
+# Each level depends only on the sources that its setup.tcl reads, so that a
+# change in the top's RTL leaves the partitions' databases standing.
+RTL_COMMON     := rtl/accb_pkg.sv rtl/accb_clk_gate.sv rtl/accb_sync2.sv
+RTL_accb_bank  := $(RTL_COMMON) rtl/accb_sram_128x64.sv $(wildcard rtl/accb_bank*.sv)
+RTL_accb_drain := $(RTL_COMMON) $(wildcard rtl/accb_drain*.sv)
+RTL_accb_top   := $(RTL)
+
+.SECONDEXPANSION:
+build/%/1_synth.v: flow/lib/synth.tcl flow/%/setup.tcl $$(RTL_$$*) $(KIT)
 	mkdir -p $(@D)/logs $(@D)/reports
 	DESIGN=$* $(YOSYS) -q -l $(@D)/logs/1_synth.log -c flow/lib/synth.tcl
 

@@ -173,7 +173,8 @@ Target           Level        Limit                  Measured as
 ===============  ===========  =====================  ============================================
 Utilization      bank         52% within 1 point     standard cells with taps and row ends, plus
                                                      macros, over the core area, as defined in
-                                                     section 1 of the floorplan derivation
+                                                     section 1 of the floorplan derivation, on
+                                                     the placed partition (``PLACED``)
 Utilization      drain        58% within 1 point     as for the bank
 SLVT share       every level  at most 28%            cells whose master ends in ``_SL``, over
                                                      all standard cells except taps and fill
@@ -184,7 +185,10 @@ Channels         top          at most 12 um          as described below
 
 Fill and decap cells (LEF class ``CORE SPACER``) are left out of both the
 utilization and the SLVT share, and taps (``CORE WELLTAP``) are left out of
-the share.
+the share. Utilization is a floorplan target, so the make targets give the
+partition's placed database as ``PLACED`` and the script judges that one.
+The database under check (normally the final one) reports its own figure
+beside it, about five points higher after the tree and hold repair.
 
 The keep-out is read from the database. It is the placement blockage that
 reaches the north-east corner of the die, and it must hold at least 10% of
@@ -306,7 +310,7 @@ Generator                    Levels       Required lines
 ``swap_slvt.tcl``            all          ``SLVT share``, after every third standard
                                           cell is swapped to its SLVT master
 ``drop_cells.tcl``           bank, drain  ``utilization``, after every tenth standard
-                                          cell is removed
+                                          cell is removed from the placed database
 ``intrude_keepout.tcl``      top          ``lies in the keep-out``, ``routed in the
                                           keep-out`` and ``shapes in the keep-out``,
                                           for one cell moved into the box, one M4

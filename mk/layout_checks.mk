@@ -15,6 +15,7 @@ FLAT_STA      := sta -no_init -no_splash -threads $(THREADS) -exit
 # own netlist and parasitics under build/signoff/NAME/. A % in a SPEF name
 # stands for the corner as the file names it (FLAT_SS_NAME, FLAT_FF_NAME).
 $(foreach level,$(LAYOUT_LEVELS),$(eval LAYOUT_ODB_$(level)   ?= build/$(level)/$(LAYOUT_STAGE).odb))
+$(foreach level,$(PARTITIONS),$(eval LAYOUT_PLACED_$(level) ?= build/$(level)/3_place.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval FLAT_NETLIST_$(level) ?= build/$(level)/$(LAYOUT_STAGE).v))
 $(foreach level,$(LAYOUT_LEVELS),$(eval FLAT_SPEF_$(level)    ?= build/$(level)/$(LAYOUT_STAGE)_%.spef))
 
@@ -41,7 +42,7 @@ check-layout: $(foreach level,$(LAYOUT_LEVELS),check-layout-$(level))
 define layout_rule
 check-layout-$(1):
 	mkdir -p $(LAYOUT_DIR)
-	DESIGN=$(1) ODB=$(LAYOUT_ODB_$(1)) $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
+	DESIGN=$(1) ODB=$(LAYOUT_ODB_$(1)) $(if $(LAYOUT_PLACED_$(1)),PLACED=$(LAYOUT_PLACED_$(1))) $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rule,$(level))))
 
@@ -57,14 +58,19 @@ LAYOUT_FAULTS_accb_top   := swap_slvt:SLVT.share \
   intrude_keepout:lies.in.the.keep-out,routed.in.the.keep-out,shapes.in.the.keep-out \
   widen_channel:channel.of stretch_outline:outline.height
 
+# drop_cells breaks the placed database, on which utilization is judged.
+fault_input   = $(if $(filter drop_cells,$(2)),$(LAYOUT_PLACED_$(1)),$(LAYOUT_ODB_$(1)))
+fault_checked = $(if $(filter drop_cells,$(2)),ODB=$(LAYOUT_ODB_$(1)) PLACED=$(LAYOUT_DIR)/$(1)_$(2).odb,\
+  ODB=$(LAYOUT_DIR)/$(1)_$(2).odb $(if $(LAYOUT_PLACED_$(1)),PLACED=$(LAYOUT_PLACED_$(1))))
+
 # layout_fault LEVEL GENERATOR MESSAGES
 define layout_fault
 .PHONY: check-layout-$(1)-fault-$(2)
 check-layout-$(1)-fault: check-layout-$(1)-fault-$(2)
 check-layout-$(1)-fault-$(2):
 	mkdir -p $(LAYOUT_DIR)
-	ODB=$(LAYOUT_ODB_$(1)) OUT=$(LAYOUT_DIR)/$(1)_$(2).odb $(OPENROAD) tests/faults/$(2).tcl
-	if DESIGN=$(1) ODB=$(LAYOUT_DIR)/$(1)_$(2).odb $(OPENROAD) scripts/check_layout.tcl > $(LAYOUT_DIR)/$(1)_$(2).log 2>&1; then \
+	ODB=$(call fault_input,$(1),$(2)) OUT=$(LAYOUT_DIR)/$(1)_$(2).odb $(OPENROAD) tests/faults/$(2).tcl
+	if DESIGN=$(1) $(call fault_checked,$(1),$(2)) $(OPENROAD) scripts/check_layout.tcl > $(LAYOUT_DIR)/$(1)_$(2).log 2>&1; then \
 	  echo "check_layout passed $(1) after $(2)"; exit 1; fi
 	grep "^FAIL" $(LAYOUT_DIR)/$(1)_$(2).log
 	for message in $(subst $(comma), ,$(3)); do \

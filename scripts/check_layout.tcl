@@ -2,7 +2,8 @@
 # check_layout.tcl : final level against the layout targets
 # ============================================================================
 
-# Usage: DESIGN=<level> ODB=<database> openroad -exit check_layout.tcl
+# Usage: DESIGN=<level> ODB=<database> [PLACED=<placed database>]
+#        openroad -exit check_layout.tcl
 
 set design $::env(DESIGN)
 read_db $::env(ODB)
@@ -47,23 +48,17 @@ set keepout_layers        {M1 M2 M3 M4 M5 M6 M7}
 # ----------------------------------------------------------------------------
 
 # Fill and decap cells are CORE SPACER in the kit's LEF, taps CORE WELLTAP.
-set cell_area  0.0
-set macro_area 0.0
 set cells      0
 set slvt       0
 set macros     {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type   [$master getType]
-  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
     continue
   }
-  if {$type eq "CORE_SPACER"} continue
-  set cell_area [expr {$cell_area + $area}]
-  if {$type eq "CORE_WELLTAP"} continue
+  if {$type in {CORE_SPACER CORE_WELLTAP}} continue
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt
@@ -75,14 +70,35 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Cells with taps and row ends, plus macros, over the core
-set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+proc utilization_of {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set core [$block getCoreArea]
+  return [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+}
+
+# Utilization is a floorplan target and is judged on the placed partition
+# (PLACED), since the tree and hold repair add about five points after it.
+# The database under check gives its own figure alongside.
+set utilization [utilization_of $block]
 if {[dict exists $utilization_target $design]} {
   set wanted [dict get $utilization_target $design]
-  lappend figures [format "utilization %.1f%%" $utilization]
-  if {abs($utilization - $wanted) > $utilization_tolerance} {
+  set judged $utilization
+  if {[info exists ::env(PLACED)]} {
+    set placed_db [odb::dbDatabase_create]
+    odb::read_db $placed_db $::env(PLACED)
+    set judged [utilization_of [[$placed_db getChip] getBlock]]
+    lappend figures [format "utilization %.1f%% placed, %.1f%% here" $judged $utilization]
+  } else {
+    lappend figures [format "utilization %.1f%%" $utilization]
+  }
+  if {abs($judged - $wanted) > $utilization_tolerance} {
     fail [format "utilization %.1f%% is more than %.0f point from %.0f%%" \
-      $utilization $utilization_tolerance $wanted]
+      $judged $utilization_tolerance $wanted]
   }
 }
 
