@@ -27,7 +27,7 @@ last run (rumur 2025.02.02, two threads) are given in the table below.
 ===================  ===========  ============  ========
 Model                States       Rules fired   Run time
 ===================  ===========  ============  ========
-``accb_link``        27,927       446,208       21 s
+``accb_link``        34,739       545,184       25 s
 ``accb_bank_rmw``    1,269,590    7,469,609     172 s
 ===================  ===========  ============  ========
 
@@ -40,9 +40,9 @@ is cut down further.
 2.1 Coverage
 ------------
 
-The link model contains the upstream array, the top's input register and
-skid per bank partition, the tile sequencer with its drop rules, the fold
-request and done handshake, the fold stall, the end-of-tile marker and
+The link model contains the upstream array, the top's port register, the
+top's input register and skid per bank partition, the tile sequencer with its drop rules, the fold
+request and done handshake with the top's register on ``fold_done``, the fold stall, the end-of-tile marker and
 ``tile_written``, the exponent file and ``exp_ready``, the drain start and
 end, the bank drain reads with ``drain_go`` and ``drain_resume``, the drain
 partition's beat check and element queue, and the top's result buffer with
@@ -91,6 +91,8 @@ result pairs delivered once and in order    result port transfer
 no staging, skid or buffer overflow         every push
 no exponent write during a drain            every exponent transfer
 ``arr_ready`` low from tile end to drain    invariant
+row held in the port register only for a    invariant
+full skid entry
 every tile drains                           liveness, from every state
 no deadlock                                 rumur stuttering check
 ==========================================  ===========================================

@@ -134,13 +134,20 @@ runs.
 
 A row of class k+4 must not be accepted before the fold of class k is written.
 While a fold is pending, the top lowers ``arr_ready`` in the cycle after every
-transfer with ``arr_row`` = 31 and raises it when all four banks report the
-fold done. This is the fold stall. The stall is judged after the edge's own
-updates, so a row-31 transfer on the edge that completes the last fold does
-not stall. ``fold_req`` for the next fold rises only once every bank's
-``fold_done`` has been seen low, so the done flag of one fold is never taken
-for the next. During the fold stall the top asserts
-``fold_hold`` to the banks.
+transfer with ``arr_row`` = 31. This is the fold stall. It is judged after the
+updates of the transfer's own edge, so a row-31 transfer on the edge that
+completes the last fold does not stall. The tile sequencer takes the row from
+the port register on the next edge and asserts ``fold_hold`` to the banks from
+that edge until the fold completes.
+
+The top registers each bank's ``fold_done`` before use. The fold completes on
+the second edge after the edge at which the last bank raises ``fold_done``,
+one edge for the register and one for the completion. On that edge
+``fold_base`` rises by one and ``fold_hold`` falls, and ``arr_ready`` rises
+unless another block holds it. A completion is taken only once every
+registered copy has been seen low since the previous completion, so the done
+flag of one fold is never taken for the next. ``fold_req`` follows the pending
+condition and may rise again on the edge after a completion.
 
 A merge request is either a fold read or an injection. An injection of row r
 may be requested two cycles after the fold read of row r is granted, and
@@ -155,30 +162,34 @@ Inside the fold stall a fold takes two read slots per row and about 70 cycles.
 -------------------
 
 The row pipeline is given below in core-clock edges from the acceptance edge
-at the port. It changes the plan's numbering by one edge, because each
-partition port is registered at the partition edge, so the SRAM's own input
-register comes one edge after the partition input register.
+at the port. It is two edges longer than the plan's, because every top port is
+registered next to its pin and every partition port at the partition edge.
 
 =====  ===============  ===================================================
 Edge   Place            Action
 =====  ===============  ===================================================
-0      top, west strip  ``arr_*`` captured in the input register
-1      bank, west band  partition input register (S1)
-2      bank, channel    grant, slot lookup and hazard compare, SRAM read
+0      top, west strip  ``arr_*`` captured in the port register
+1      top, west strip  row taken by the tile sequencer and captured in the
+                        lane register beside its bank (in the lane's skid
+                        entry instead while the bank's ``in_ready`` is low)
+2      bank, west band  partition input register (S1)
+3      bank, channel    grant, slot lookup and hazard compare, SRAM read
                         address and enable registered (S2)
-3      bank, SRAM       read address captured by the SRAM (S3)
-4      bank, lane       read data registered, forward select for distances
+4      bank, SRAM       read address captured by the SRAM (S3)
+5      bank, lane       read data registered, forward select for distances
                         2 and 3 applied ahead of the register (S4)
-5      bank, channel    limb sum registered in the SRAM write register, with
+6      bank, channel    limb sum registered in the SRAM write register, with
                         the distance-1 forward applied ahead of the adder (S5)
-6      bank, SRAM       write captured by the SRAM (S6)
+7      bank, SRAM       write captured by the SRAM (S6)
 =====  ===============  ===================================================
 
-A row thus reaches its SRAM write 6 edges after acceptance when it is granted
-at once, within the 8-cycle limit. Edges 7 and 8 are the margin for the only
-holds that the design has: one cycle in S1 behind a drain read or a forced
-merge grant (ECO revision), and one cycle in the top's skid after a partition
-ready falls.
+A row thus reaches its SRAM write 7 edges after acceptance when it is granted
+at once, within the 8-cycle limit. Edge 8 is the margin for one cycle of hold,
+in S1 behind a drain read or a forced merge grant (ECO revision), or in the
+top's skid entry or port register after a bank lowers ``in_ready``. The base
+revision holds no row. The port register was added after the top's first
+tree (r08, r10), where the array control inputs ran through the sequencer's
+drop logic into the lanes' clock gate enables and missed setup by 430 ps.
 
 An update, injection or fold read granted at edge t reads at t+1. An older
 operation granted at t-d writes at t-d+4, so the writes at distances 1, 2 and
@@ -219,11 +230,18 @@ therefore do not wait for ``in_valid``, whose path from the port to a gate
 clocked ahead of its registers missed setup by 184 ps after the first clock
 tree (run r06).
 
+The top's lane registers in front of each bank follow the same rule. A lane
+register loads whenever it is free or its row leaves, and the skid entry
+whenever the lane register holds and the skid entry is empty, so their gates
+wait for neither the tile sequencer nor the port. The port register's fields
+load in every cycle in which ``arr_ready`` is high.
+
 The S1 hold is required as an ECO provision (section 9). In the base revision
 it is reached only behind a drain read, which the tile sequencer never lets
 meet an update, so base coverage excludes it with that reason and the ECO
 revision's bench exercises it. The same holds for the top's skid entry in
-front of each bank, which fills only when a bank lowers ``in_ready``, and
+front of each bank, which fills only when a bank lowers ``in_ready``, for
+the port register, which then holds its row while a skid entry is full, and
 for the reset synchronizers' ``test_mode`` bypass, which the functional
 mode holds off.
 
@@ -407,6 +425,25 @@ again. Requests in the first three ring cycles after ``core_rst_n`` is
 released still get BUSY, because the core reset reaches the ring side through
 a synchronizer. While no response is out, the ring output fields are zero.
 
+The top captures every ``arr_`` field in a port register next to its pin on
+the transfer edge, and the tile sequencer judges the row from that register
+one edge later. ``arr_ready`` is high in a cycle only if a row in the port
+register leaves it at the end of that cycle, which needs all of these after
+the previous edge:
+
+* every skid entry of the top's lanes is empty;
+* the top is neither in the fold stall nor past the end of the tile;
+* the port register holds no row with ``arr_last``, and no row with
+  ``arr_row`` = 31 while a fold is pending.
+
+A row transferred in such a cycle finds the port register empty or takes the
+place of the row that leaves it on the same edge, so no row is lost or taken
+twice. A row stays in the port register beyond the next edge only while a skid
+entry is full. The third condition looks at the row captured on the previous
+edge, so ``arr_ready`` falls in the cycle after a transfer with ``arr_last``,
+or with ``arr_row`` = 31 during a fold, as it would if the row were judged at
+the port.
+
 3.3 Registers
 -------------
 
@@ -531,7 +568,7 @@ of two stages from the clock port clocks them instead: a BUFx24 by the
 port drives one BUFx12f per SRAM, placed in the SRAM's channel beside its
 clock pins, and that drives the SRAM's two clock pins. The SRAMs are then
 clocked at about the same time as their input registers at SS (280 to
-310 ps), and hold repair puts 50 buffers on SRAM inputs in all.
+310 ps), and hold repair puts 46 buffers on SRAM inputs in all (run r11).
 
 6 Floorplan
 ===========

@@ -90,8 +90,12 @@ type
     source_chunk    : 0..CHUNKS-1;
     source_sequence : sequence_t;
 
-    -- input staging
+    -- port register and input staging
     arr_ready       : boolean;
+    port_valid      : boolean;
+    port            : operation_t;
+    port_row        : row_t;
+    port_last       : boolean;
     queue           : array [bank_t] of array [0..1] of operation_t;
     queue_count     : array [bank_t] of 0..2;
     marker_pending  : array [bank_t] of boolean;
@@ -103,6 +107,7 @@ type
     stall           : boolean;
     tile_ended      : boolean;
     fold_req        : boolean;
+    fold_done       : array [bank_t] of boolean;
     written         : array [bank_t] of boolean;
     exp_ready       : boolean;
     exp_held        : array [index_t] of boolean;
@@ -176,6 +181,7 @@ begin
   s.source_sequence := 0;
 
   s.arr_ready := true;
+  s.port_valid := false;
   for b : bank_t do
     s.queue_count[b] := 0;
     s.marker_pending[b] := false;
@@ -187,6 +193,9 @@ begin
   s.stall := false;
   s.tile_ended := false;
   s.fold_req := false;
+  for b : bank_t do
+    s.fold_done[b] := false;
+  end;
   s.exp_ready := true;
   for i : index_t do
     s.exp_held[i] := false;
@@ -252,7 +261,7 @@ rule "core edge"
 var
   n             : state_t;
   transfer      : boolean;
-  last          : boolean;
+  take          : boolean;
   row           : operation_t;
   fold_complete : boolean;
   pending       : boolean;
@@ -264,22 +273,17 @@ var
 begin
   n := s;
 
-  -- Row transfer at the port
+  -- Row transfer into the port register
 
   transfer := valid & s.arr_ready;
-  last := transfer & s.source_row = ROWS - 1 & pick = 2;
+  take := s.port_valid & !s.stall & !s.tile_ended
+          & forall b : bank_t do s.queue_count[b] <= 1 end;
   pending := fold_pending(s.tile_class, s.fold_base);
-  fold_complete := s.fold_req & forall b : bank_t do s.bank[b].fold = FOLD_DONE end;
+  fold_complete := s.fold_req & forall b : bank_t do s.fold_done[b] end;
 
-  -- The class is checked at the transfer edge, because a chunk here has only
-  -- two rows. At full size row 31 follows row 0 by 31 cycles.
   if transfer then
-    -- drop rules of the tile sequencer
-    if s.source_class < s.tile_class | s.source_class > s.tile_class + 1 then
-      error "row dropped: class out of range";
-    end;
-    if s.source_class = s.tile_class + 1 & (s.source_row != 0 | pending) then
-      error "row dropped: class raised inside a chunk or during a fold";
+    if s.port_valid & !take then
+      error "port register overflow";
     end;
     if s.source_class >= 4 then
       for b : bank_t do
@@ -287,13 +291,12 @@ begin
           "class k+4 row accepted before the fold of class k was written";
       end;
     end;
-    if s.source_class = s.tile_class + 1 then
-      n.tile_class := s.source_class;
-    end;
 
-    row.marker := false;
-    row.class := s.source_class;
-    row.sequence := s.source_sequence;
+    n.port.marker := false;
+    n.port.class := s.source_class;
+    n.port.sequence := s.source_sequence;
+    n.port_row := s.source_row;
+    n.port_last := s.source_row = ROWS - 1 & pick = 2;
 
     -- upstream moves on
     n.source_sequence := (s.source_sequence + 1) % SEQUENCE;
@@ -314,11 +317,35 @@ begin
     end;
   end;
 
-  if last then
-    n.tile_ended := true;
-    n.marker_sequence := (s.source_sequence + 1) % SEQUENCE;
-    for b : bank_t do
-      n.marker_pending[b] := true;
+  n.port_valid := transfer | (s.port_valid & !take);
+  if !n.port_valid then
+    undefine n.port;
+    undefine n.port_row;
+    undefine n.port_last;
+  end;
+
+  -- The sequencer takes the row in the port register. The class is checked
+  -- here, because a chunk here has only two rows. At full size row 31
+  -- follows row 0 by 31 cycles.
+  if take then
+    -- drop rules of the tile sequencer
+    if s.port.class < s.tile_class | s.port.class > s.tile_class + 1 then
+      error "row dropped: class out of range";
+    end;
+    if s.port.class = s.tile_class + 1 & (s.port_row != 0 | pending) then
+      error "row dropped: class raised inside a chunk or during a fold";
+    end;
+    if s.port.class = s.tile_class + 1 then
+      n.tile_class := s.port.class;
+    end;
+    row := s.port;
+
+    if s.port_last then
+      n.tile_ended := true;
+      n.marker_sequence := (s.port.sequence + 1) % SEQUENCE;
+      for b : bank_t do
+        n.marker_pending[b] := true;
+      end;
     end;
   end;
 
@@ -328,14 +355,18 @@ begin
     n.fold_base := s.fold_base + 1;
   end;
 
-  -- A new request waits until every fold_done has fallen, since a done held
-  -- over from the previous fold would complete the new one at once. The
-  -- stall follows the fold state after this edge, so a row-31 transfer on the
-  -- edge that completes the fold does not stall for good.
+  -- fold_done is registered in the top. A new request waits until every
+  -- copy has fallen, since a done held over from the previous fold would
+  -- complete the new one at once. The stall follows the fold state after
+  -- this edge, so a row 31 taken on the edge that completes the fold does
+  -- not stall for good.
+  for b : bank_t do
+    n.fold_done[b] := s.bank[b].fold = FOLD_DONE;
+  end;
   n.fold_req := fold_pending(n.tile_class, n.fold_base)
-                & (s.fold_req | forall b : bank_t do s.bank[b].fold != FOLD_DONE end);
+                & (s.fold_req | forall b : bank_t do !s.fold_done[b] end);
   n.stall := fold_pending(n.tile_class, n.fold_base)
-             & (s.stall | (transfer & s.source_row = ROWS - 1));
+             & (s.stall | (take & s.port_row = ROWS - 1));
 
   -- Staging, bank input register and skid
 
@@ -348,7 +379,7 @@ begin
       n.queue_count[b] := s.queue_count[b] - 1;
     end;
 
-    if transfer then
+    if take then
       if n.queue_count[b] = 2 then
         error "input staging overflow";
       end;
@@ -621,8 +652,13 @@ begin
   end;
 
   n.exp_ready := !(forall i : index_t do n.exp_held[i] end);
+  -- A row in the port register that ends the tile, or a chunk while a fold
+  -- is pending, keeps ready low until the sequencer has taken it.
   n.arr_ready := !n.tile_ended & !n.stall
-                 & (forall b : bank_t do n.queue_count[b] <= 1 & !n.marker_pending[b] end);
+                 & (forall b : bank_t do n.queue_count[b] <= 1 & !n.marker_pending[b] end)
+                 & !(n.port_valid
+                     & (n.port_last
+                        | (n.port_row = ROWS - 1 & fold_pending(n.tile_class, n.fold_base))));
 
   s := n;
 end;
@@ -637,6 +673,9 @@ invariant "exponents never change during a drain"
 
 invariant "no row accepted between tile end and drain end"
   s.tile_ended -> !s.arr_ready;
+
+invariant "row held in the port register only for a full skid entry"
+  s.port_valid -> !s.stall & !s.tile_ended;
 
 liveness "every tile drains"
   s.drain_end;

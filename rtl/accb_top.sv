@@ -62,6 +62,14 @@ module accb_top
 
   // Input staging and sequencer
   logic          arr_ready_reg;
+  logic          port_valid;
+  logic [4:0]    port_row;
+  logic [3:0]    port_class;
+  logic          port_last;
+  logic          port_valid_next;
+  logic [4:0]    port_row_next;
+  logic          port_last_next;
+  logic          port_take;
   logic          row_enq;
   logic          marker_enq;
   logic          ready_block_next;
@@ -174,10 +182,20 @@ module accb_top
     .core_clk         (core_clk),
     .rst_n            (core_rst_sync_n),
     .scan_en          (scan_en),
+    .arr_valid        (arr_valid),
     .arr_row          (arr_row),
-    .arr_slot         (arr_class[1:0]),
+    .arr_class        (arr_class),
+    .arr_last         (arr_last),
     .arr_sum          (arr_sum),
     .arr_ready_reg    (arr_ready_reg),
+    .port_valid       (port_valid),
+    .port_row         (port_row),
+    .port_class       (port_class),
+    .port_last        (port_last),
+    .port_valid_next  (port_valid_next),
+    .port_row_next    (port_row_next),
+    .port_last_next   (port_last_next),
+    .port_take        (port_take),
     .row_enq          (row_enq),
     .marker_enq       (marker_enq),
     .ready_block_next (ready_block_next),
@@ -197,11 +215,14 @@ module accb_top
   accb_top_sequencer u_sequencer (
     .core_clk         (core_clk),
     .rst_n            (core_rst_sync_n),
-    .arr_valid        (arr_valid),
-    .arr_row          (arr_row),
-    .arr_class        (arr_class),
-    .arr_last         (arr_last),
-    .arr_ready_reg    (arr_ready_reg),
+    .port_valid       (port_valid),
+    .port_row         (port_row),
+    .port_class       (port_class),
+    .port_last        (port_last),
+    .port_valid_next  (port_valid_next),
+    .port_row_next    (port_row_next),
+    .port_last_next   (port_last_next),
+    .port_take        (port_take),
     .row_enq          (row_enq),
     .marker_enq       (marker_enq),
     .ready_block_next (ready_block_next),
@@ -469,26 +490,46 @@ module accb_top
   // Assertions
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset of their domain, because a register's
+  // power-up value is not a fault and a gate-level run starts from random
+  // states. These checks judge the reset itself, so they stay live while it
+  // is asserted.
+  logic core_reset_seen;
+  logic ring_reset_seen;
+
+  initial core_reset_seen = 1'b0;
+  initial ring_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_reset_seen <= core_reset_seen | !core_rst_sync_n;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_reset_seen <= ring_reset_seen | !ring_rst_sync_n;
+  end
+
   // The synchronized resets are held longer than the ports, so these also
   // cover the release cycles.
   a_arr_reset : assert property (
-    @(posedge core_clk)
+    @(posedge core_clk) disable iff (!core_reset_seen)
     !core_rst_sync_n |-> !(arr_valid && arr_ready)
   );
 
   a_exp_reset : assert property (
-    @(posedge core_clk)
+    @(posedge core_clk) disable iff (!core_reset_seen)
     !core_rst_sync_n |-> !(exp_valid && exp_ready)
   );
 
   a_res_reset : assert property (
-    @(posedge core_clk)
+    @(posedge core_clk) disable iff (!core_reset_seen)
     !core_rst_sync_n |-> !(res_valid && res_ready)
   );
 
   a_ring_reset : assert property (
-    @(posedge ring_clk)
+    @(posedge ring_clk) disable iff (!ring_reset_seen)
     !ring_rst_sync_n |-> !ring_out_valid
   );
+`endif
 
 endmodule

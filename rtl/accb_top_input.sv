@@ -8,10 +8,22 @@ module accb_top_input (
   input  logic          scan_en,
 
   // Array port
+  input  logic          arr_valid,
   input  logic [4:0]    arr_row,
-  input  logic [1:0]    arr_slot,
+  input  logic [3:0]    arr_class,
+  input  logic          arr_last,
   input  logic [1023:0] arr_sum,
   output logic          arr_ready_reg,
+
+  // Port register, read by the tile sequencer
+  output logic          port_valid,
+  output logic [4:0]    port_row,
+  output logic [3:0]    port_class,
+  output logic          port_last,
+  output logic          port_valid_next,
+  output logic [4:0]    port_row_next,
+  output logic          port_last_next,
+  input  logic          port_take,
 
   // Tile sequencer
   input  logic          row_enq,
@@ -28,15 +40,52 @@ module accb_top_input (
   input  logic [3:0]    in_ready
 );
 
-  logic       enq;
-  logic [3:0] skid_valid;
-  logic [3:0] skid_valid_next;
+  logic          capture;
+  logic          port_clk;
+  logic [1023:0] port_sum;
+  logic          enq;
+  logic [3:0]    skid_valid;
+  logic [3:0]    skid_valid_next;
 
-  assign enq = row_enq | marker_enq;
+  // ---------------------------------------------------------------------------
+  // Port register
+  // ---------------------------------------------------------------------------
+
+  assign capture         = arr_valid & arr_ready_reg;
+  assign port_valid_next = capture | (port_valid & ~port_take);
+  assign port_row_next   = arr_ready_reg ? arr_row : port_row;
+  assign port_last_next  = arr_ready_reg ? arr_last : port_last;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= port_valid_next;
+    end
+  end
+
+  // The fields load in every cycle in which arr_ready is high, so that the
+  // gate enable comes from a register and not from the 360 ps input. A load
+  // without a transfer is never marked valid.
+  accb_clk_gate u_port_gate (
+    .clk       (core_clk),
+    .enable    (arr_ready_reg),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_row   <= arr_row;
+    port_class <= arr_class;
+    port_last  <= arr_last;
+    port_sum   <= arr_sum;
+  end
 
   // ---------------------------------------------------------------------------
   // One lane per bank
   // ---------------------------------------------------------------------------
+
+  assign enq = row_enq | marker_enq;
 
   // Every lane takes each operation on the same edge, and each lane then
   // follows the ready of its own bank.
@@ -47,9 +96,9 @@ module accb_top_input (
       .scan_en         (scan_en),
       .enq             (enq),
       .enq_marker      (marker_enq),
-      .enq_row         (arr_row),
-      .enq_slot        (arr_slot),
-      .enq_sum         (arr_sum[256*b +: 256]),
+      .enq_row         (port_row),
+      .enq_slot        (port_class[1:0]),
+      .enq_sum         (port_sum[256*b +: 256]),
       .in_valid        (in_valid[b]),
       .in_marker       (in_marker[b]),
       .in_row          (in_row[5*b +: 5]),
@@ -67,8 +116,10 @@ module accb_top_input (
   // Array ready
   // ---------------------------------------------------------------------------
 
-  // Ready is high only when every skid entry will be empty, so a row taken
-  // in the next cycle always finds room in every lane.
+  // Ready is high only when a row in the port register will leave it at the
+  // next edge, so a row taken then always finds the register free. The
+  // sequencer's block also covers a row still in the register that ends the
+  // tile, or a chunk while a fold is pending.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       arr_ready_reg <= 1'b0;
@@ -80,6 +131,23 @@ module accb_top_input (
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because a register's power-up value
+  // is not a fault and a gate-level run starts from random states.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  a_port_room : assert property (
+    @(posedge core_clk) disable iff (!rst_n || !reset_seen)
+    capture |-> !port_valid || port_take
+  );
+`endif
 
   // Each entry carries the number of edges since it was taken, and must
   // reach its bank by the second edge.
@@ -105,25 +173,27 @@ module accb_top_input (
       end
     end
 
+`ifndef SYNTHESIS
     a_head_sent : assert property (
-      @(posedge core_clk) disable iff (!rst_n)
+      @(posedge core_clk) disable iff (!rst_n || !reset_seen)
       in_valid[b] && head_age == 2'd2 |-> in_ready[b]
     );
 
     a_head_age : assert property (
-      @(posedge core_clk) disable iff (!rst_n)
+      @(posedge core_clk) disable iff (!rst_n || !reset_seen)
       in_valid[b] |-> head_age <= 2'd2
     );
 
     a_skid_sent : assert property (
-      @(posedge core_clk) disable iff (!rst_n)
+      @(posedge core_clk) disable iff (!rst_n || !reset_seen)
       skid_valid[b] |-> skid_age == 2'd1 && in_ready[b]
     );
 
     a_enq_room : assert property (
-      @(posedge core_clk) disable iff (!rst_n)
+      @(posedge core_clk) disable iff (!rst_n || !reset_seen)
       enq |-> ~skid_valid[b]
     );
+`endif
   end
 
 endmodule

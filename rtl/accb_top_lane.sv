@@ -29,6 +29,8 @@ module accb_top_lane (
   logic         leave;
   logic         head_load;
   logic         skid_load;
+  logic         head_open;
+  logic         skid_open;
   logic         head_clk;
   logic         skid_clk;
   logic         skid_marker;
@@ -76,13 +78,19 @@ module accb_top_lane (
 
   assign in_valid = head_valid;
 
+  // The data registers load on free space alone, so that their gate
+  // enables wait for neither enq nor the sequencer behind it. A load without
+  // an operation is never marked valid.
+  assign head_open = ~head_valid | in_ready;
+  assign skid_open = ~skid_valid & head_valid & ~in_ready;
+
   // ---------------------------------------------------------------------------
   // Skid entry
   // ---------------------------------------------------------------------------
 
   accb_clk_gate u_skid_gate (
     .clk       (core_clk),
-    .enable    (skid_load),
+    .enable    (skid_open),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
@@ -100,7 +108,7 @@ module accb_top_lane (
 
   accb_clk_gate u_head_gate (
     .clk       (core_clk),
-    .enable    (head_load),
+    .enable    (head_open),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
