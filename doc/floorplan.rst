@@ -52,7 +52,7 @@ rail on the die edge gets no via from the straps, so the die is
 178.956 x 95.31 um. The height is the smallest for which the top's east
 column still holds the keep-out, the drain and the top's own logic at an
 aspect ratio of 1.6 (section 4.1). Placed with the one-row floorplan below,
-the bank comes to 52.4% (run r11).
+the bank comes to 52.2% (run r11).
 
 2.2 SRAM row and channels
 -------------------------
@@ -107,7 +107,7 @@ M4 tracks (0.096 um), as the table below shows.
 Edge        Ports                                        Pins    Tracks used / free
 ==========  ===========================================  ======  =====================
 West        ``in_sum`` of lanes 0 to 3, request fields   266     532 / 733
-            and ``in_ready``, ``in_sum`` of lanes 4 to 7
+            and ``in_ready``, then lanes 4 to 7
 East        drain bus, sequencer controls, clock, reset  267     534 / 731
             and scan
 ==========  ===========================================  ======  =====================

@@ -175,7 +175,8 @@ if {$design eq "accb_bank"} {
     fail "[llength $macros] SRAMs instead of 8"
   }
 
-  # Each SRAM sits flush with the north edge, and its M4 pin edge
+  # Each SRAM sits within one row of the north edge (its origin is snapped
+  # to the M4 tracks), and its M4 pin edge
   # faces the pin edge of its partner across a channel of about 14 um.
   foreach inst $macros {
     set box    [$inst getBBox]
@@ -183,8 +184,8 @@ if {$design eq "accb_bank"} {
     if {$orient ni {R0 MY MX R180}} {
       fail "[$inst getName] has orientation $orient"
     }
-    if {[$box yMax] != [$die yMax]} {
-      fail "[$inst getName] is not flush with the north edge"
+    if {[$die yMax] - [$box yMax] < 0 || [um [expr {[$die yMax] - [$box yMax]}]] > 0.27} {
+      fail "[$inst getName] is not within one row of the north edge"
     }
     set pins_west [expr {$orient in {R0 MX}}]
     set partner ""

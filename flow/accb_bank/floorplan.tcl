@@ -27,27 +27,38 @@ proc sram_lanes {} {
   return $lanes
 }
 
-# The eight SRAMs stand in one row, centred on the north edge, lane 0 at
-# the west. Two rows, one on each edge, left the lanes beside them only M6
+# The eight SRAMs stand in one row, centred along the north edge, lane 0
+# at the west. Two rows, one on each edge, left the lanes beside them only M6
 # to cross the macros, and global route overflowed there (r07). Lanes 2g
 # and 2g+1 are one facing pair: the even lane is mirrored (MY) so that both
 # pin edges face the channel between them.
+#
+# The SRAM's pins are 24 nm squares at its edge, so each must sit on an M4
+# track (0.048 um pitch from 0.012) and under an M5 track (0.048 um pitch
+# from 0.012), or the router finds no access point (DRT-0418, then
+# DRT-0255 in r11). The origin is therefore snapped to 0.048 um in y, which
+# leaves the row 0.03 um below the north edge, and in x to 0.048 um (R0)
+# or to 0.016 um past it (MY, whose pins lie 8.348 um from its origin).
 proc lane_origin {lane} {
   global die_width die_height sram_width sram_height channel_width pair_gap
   set pair_width [expr {2 * $sram_width + $channel_width}]
   set row_width  [expr {4 * $pair_width + 3 * $pair_gap}]
-  set row_west   [expr {round(($die_width - $row_width) / 2 / 0.054) * 0.054}]
+  set row_west   [expr {($die_width - $row_width) / 2}]
   set pair       [expr {$lane / 2}]
   set side       [expr {$lane % 2}]
   set x [expr {$row_west + $pair * ($pair_width + $pair_gap) + $side * ($sram_width + $channel_width)}]
-  return [list $x [expr {$die_height - $sram_height}]]
+  set shift [expr {$side ? 0.0 : 0.016}]
+  set x [expr {round(($x - $shift) / 0.048) * 0.048 + $shift}]
+  set y [expr {floor(($die_height - $sram_height) / 0.048) * 0.048}]
+  return [list [format %.3f $x] [format %.3f $y]]
 }
 
 proc lane_channel {lane} {
-  global sram_width sram_height channel_width
+  global sram_width sram_height
   set even [expr {$lane - $lane % 2}]
-  lassign [lane_origin $even] x y
-  return [list [expr {$x + $sram_width}] $y [expr {$x + $sram_width + $channel_width}] [expr {$y + $sram_height}]]
+  lassign [lane_origin $even] x0 y
+  lassign [lane_origin [expr {$even + 1}]] x1
+  return [list [expr {$x0 + $sram_width}] $y $x1 [expr {$y + $sram_height}]]
 }
 
 # ----------------------------------------------------------------------------
