@@ -118,7 +118,7 @@ Port                  Dir   Width       Function
 
 The drain partition launches a result pair only in a cycle in which its
 registered copy of ``out_ready`` is high. The top holds ``out_ready`` high
-while its result buffer (6 entries) holds at most 2, which covers the
+while its result buffer (6 entries, the head register included) holds at most 2, which covers the
 three-cycle loop between the two registers.
 
 4 Ring timing
@@ -148,7 +148,8 @@ Write forgotten by a ring reset             may or may not have taken effect
 
 ``PROTO_ERRORS`` and ``TILES`` are sampled in the core domain while a read
 crosses, so a read returns a value that the counter held between the request
-and the response. ``STATUS`` bit 10 clears at the end of the drain.
+and the response. ``STATUS`` bit 10 is set one edge after the transfer that
+completes the tile's exponents and clears at the end of the drain.
 
 5 Ordering where requests meet
 ==============================
@@ -171,9 +172,12 @@ A fold read and the update that last    The fold read is forwarded the update's 
 wrote its slot
 Drain reads against updates and         Drain reads rank first. No update or merge
 merges                                  exists in the drain phase, so none waits.
-Exponent write against a drain          ``exp_ready`` is low from the write that
-                                        completes the tile's exponents until the
-                                        drain ends, so they never meet.
+Exponent write against a drain          ``exp_ready`` is low from the cycle after
+                                        the transfer that completes the tile's
+                                        exponents until the drain ends, and the
+                                        completing write lands one edge after that
+                                        transfer, before the drain can start. They
+                                        never meet.
 Two exponent writes to one index        The later write wins.
 Row transfer and ``arr_last`` on a      The row is dropped and counted, and the tile
 dropped row                             still ends.

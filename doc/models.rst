@@ -27,8 +27,8 @@ last run (rumur 2025.02.02, two threads) are given in the table below.
 ===================  ===========  ============  ========
 Model                States       Rules fired   Run time
 ===================  ===========  ============  ========
-``accb_link``        34,739       545,184       25 s
-``accb_bank_rmw``    1,269,590    7,469,609     172 s
+``accb_link``        85,175       1,081,824     61 s
+``accb_bank_rmw``    1,269,590    7,469,609     185 s
 ===================  ===========  ============  ========
 
 Both are inside the five-minute limit at the sizes below, so neither model
@@ -43,7 +43,8 @@ is cut down further.
 The link model contains the upstream array, the top's port register, the
 top's input register and skid per bank partition, the tile sequencer with its drop rules, the fold
 request and done handshake with the top's register on ``fold_done``, the fold stall, the end-of-tile marker and
-``tile_written``, the exponent file and ``exp_ready``, the drain start and
+``tile_written``, the exponent port register, the exponent file and
+``exp_ready``, the drain start and
 end, the bank drain reads with ``drain_go`` and ``drain_resume``, the drain
 partition's beat check and element queue, and the top's result buffer with
 the ``out_ready`` loop. Each bank partition has its input register (S1), its
@@ -91,8 +92,8 @@ result pairs delivered once and in order    result port transfer
 no staging, skid or buffer overflow         every push
 no exponent write during a drain            every exponent transfer
 ``arr_ready`` low from tile end to drain    invariant
-row held in the port register only for a    invariant
-full skid entry
+port row held only while a skid is full     invariant
+no exponent accepted for a complete tile    every exponent transfer
 every tile drains                           liveness, from every state
 no deadlock                                 rumur stuttering check
 ==========================================  ===========================================

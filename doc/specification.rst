@@ -313,18 +313,26 @@ x g + l. With ``DRAIN_LANES`` = 2, transfer 4(4r+g)+b carries columns
 8b+2g and 8b+2g+1 of row r.
 
 The drain ends with the 512th result transfer at the port. The tile sequencer
-then pulses ``drain_end``, which clears the live bits in every bank, and sets
-``tile_class`` and ``fold_base`` to 0. ``arr_ready`` and ``exp_ready`` rise in
-the next cycle.
+counts a registered copy of each transfer, so ``drain_end`` is high in the
+second cycle after the 512th transfer. ``drain_end`` clears the live bits in
+every bank and sets ``tile_class`` and ``fold_base`` to 0. ``arr_ready`` and
+``exp_ready`` rise in the next cycle.
 
 2.7 Exponents
 -------------
 
-``exp_ready`` is high after reset. A transfer writes ``exp_value`` at
-``exp_index`` (0 to 31 for rows, 32 to 63 for columns), and a repeated index
-overwrites. ``exp_ready`` falls in the cycle after the transfer that completes
-all 64 indexes and rises again when the drain ends, so the next tile's
-exponents never overwrite the tile about to drain.
+``exp_ready`` is high after reset. A transfer is captured in the exponent port
+register, and one edge later it is written at ``exp_index`` (0 to 31 for rows,
+32 to 63 for columns) in the drain partition's exponent file and in the top's
+mask of written indexes. A repeated index overwrites.
+
+Because the index is seen only in the port register, ``exp_ready`` falls in
+the cycle after every transfer that is made while exactly 63 distinct indexes
+of the tile are written or waiting in the port register. If that transfer
+completes the 64 indexes, ``exp_ready`` stays low until the drain ends, so the
+next tile's exponents never overwrite the tile about to drain. If it repeats
+an index, ``exp_ready`` rises again one cycle later. The drain waits for all
+64 indexes to be written, which is one edge after the completing transfer.
 
 2.8 Throughput
 --------------
@@ -424,6 +432,17 @@ identifies them. A request stays crossing until the acknowledge is seen low
 again. Requests in the first three ring cycles after ``core_rst_n`` is
 released still get BUSY, because the core reset reaches the ring side through
 a synchronizer. While no response is out, the ring output fields are zero.
+
+Each port input is captured in a register next to its pin, with at most a
+selection between next states formed from registers in front of it. The
+exception is ``res_ready``, which must take effect at the edge of the
+transfer. It selects whether the result port's head register (``res_data``
+and ``res_valid``) loads the next pair from the top's result buffer, and
+selects the buffer's next count, read pointer and ``out_ready``. Every pair
+from the drain partition enters the buffer's store first, so the store's
+clock gates never depend on ``res_ready``, and a pair reaches ``res_data``
+two edges after the drain partition launches it at the earliest. The tile
+sequencer counts a registered copy of the transfer.
 
 The top captures every ``arr_`` field in a port register next to its pin on
 the transfer edge, and the tile sequencer judges the row from that register
@@ -568,7 +587,7 @@ of two stages from the clock port clocks them instead: a BUFx24 by the
 port drives one BUFx12f per SRAM, placed in the SRAM's channel beside its
 clock pins, and that drives the SRAM's two clock pins. The SRAMs are then
 clocked at about the same time as their input registers at SS (280 to
-310 ps), and hold repair puts 46 buffers on SRAM inputs in all (run r11).
+310 ps), and hold repair puts 62 buffers on SRAM inputs in all (run r11).
 
 6 Floorplan
 ===========

@@ -110,6 +110,8 @@ type
     fold_done       : array [bank_t] of boolean;
     written         : array [bank_t] of boolean;
     exp_ready       : boolean;
+    exp_port_valid  : boolean;
+    exp_port_index  : index_t;
     exp_held        : array [index_t] of boolean;
     drain_active    : boolean;
     drain_start     : boolean;
@@ -119,6 +121,8 @@ type
     results         : pair_end_t;
     buffer          : array [0..BUFFER-1] of pair_t;
     buffer_count    : 0..BUFFER;
+    head_valid      : boolean;
+    last_pop        : boolean;
     out_ready       : boolean;
 
     -- drain partition
@@ -197,6 +201,7 @@ begin
     s.fold_done[b] := false;
   end;
   s.exp_ready := true;
+  s.exp_port_valid := false;
   for i : index_t do
     s.exp_held[i] := false;
   end;
@@ -206,6 +211,8 @@ begin
 
   s.results := 0;
   s.buffer_count := 0;
+  s.head_valid := false;
+  s.last_pop := false;
   s.out_ready := true;
 
   s.drain_seen := false;
@@ -252,7 +259,7 @@ rule "core edge"
   & (pick != 0 | !valid | s.source_row != ROWS - 1 | s.source_chunk < CHUNKS - 1)
   & (pick != 1 | s.source_class < CLASSES - 1)
   & (exponent = INDEXES | s.exp_ready)
-  & (!res_ready | s.buffer_count > 0)
+  & (!res_ready | s.head_valid)
   & (forall b : bank_t do
        ((hold >> b) & 1) = 0 | (s.bank[b].fold = FOLD_ACTIVE & s.bank[b].s1_valid
                                 & !s.bank[b].forced)
@@ -587,7 +594,19 @@ begin
 
   -- Result buffer and port
 
+  -- Every pair enters the store behind the head register, so a pair that
+  -- finds the buffer empty reaches the port one edge later. The sequencer
+  -- counts the registered transfer, so the drain ends one edge after the
+  -- last pair leaves.
   n.drain_end := false;
+  n.last_pop := res_ready & s.results = PAIRS - 1;
+  if s.last_pop then
+    n.drain_end := true;
+    n.drain_active := false;
+    undefine n.expect_group;
+    undefine n.expect_slot;
+    undefine n.next_group;
+  end;
   if res_ready then
     assert s.buffer[0] = s.results "result out of order";
     for i := 0 to BUFFER - 2 do
@@ -601,15 +620,11 @@ begin
     n.buffer_count := s.buffer_count - 1;
     if s.results = PAIRS - 1 then
       n.results := 0;
-      n.drain_end := true;
-      n.drain_active := false;
-      undefine n.expect_group;
-      undefine n.expect_slot;
-      undefine n.next_group;
     else
       n.results := s.results + 1;
     end;
   end;
+  n.head_valid := n.buffer_count > 0;
   if s.out_valid then
     if n.buffer_count = BUFFER then
       error "result buffer overflow";
@@ -621,9 +636,20 @@ begin
 
   -- Exponents
 
+  -- The port register writes the file and the mask one edge after the
+  -- transfer.
+  if s.exp_port_valid then
+    assert !s.drain_active & !s.drain_end "exponent written during a drain";
+    n.exp_held[s.exp_port_index] := true;
+  end;
   if exponent < INDEXES then
-    assert !s.drain_active "exponent written during a drain";
-    n.exp_held[exponent] := true;
+    assert exists i : index_t do !n.exp_held[i] end
+      "exponent accepted for a complete tile";
+    n.exp_port_valid := true;
+    n.exp_port_index := exponent;
+  else
+    n.exp_port_valid := false;
+    undefine n.exp_port_index;
   end;
 
   -- Tile end, drain start and drain end
@@ -651,7 +677,14 @@ begin
     n.drain_active := true;
   end;
 
-  n.exp_ready := !(forall i : index_t do n.exp_held[i] end);
+  -- The index is seen only in the port register, so ready falls after any
+  -- transfer made while one index is missing.
+  n.exp_ready := !(forall i : index_t do n.exp_held[i] end)
+                 & !(exponent < INDEXES
+                     & (exists i : index_t do
+                          !n.exp_held[i]
+                          & forall j : index_t do j = i | n.exp_held[j] end
+                        end));
   -- A row in the port register that ends the tile, or a chunk while a fold
   -- is pending, keeps ready low until the sequencer has taken it.
   n.arr_ready := !n.tile_ended & !n.stall

@@ -25,15 +25,15 @@ module accb_top_result (
 
   logic         head_load;
   logic         store_empty;
-  logic         from_store;
-  logic         from_input;
-  logic         store_write;
-  logic         head_valid_next;
+  logic         move;
   logic [2:0]   store_count;
-  logic [2:0]   store_count_next;
-  logic [2:0]   total_next;
+  logic [2:0]   count_stay;
+  logic [2:0]   count_move;
   logic [2:0]   read_pointer;
+  logic [2:0]   read_pointer_move;
   logic [2:0]   write_pointer;
+  logic         ready_stay;
+  logic         ready_move;
   logic         head_clk;
   logic [127:0] store_data [STORE];
   logic [127:0] store_head;
@@ -43,44 +43,41 @@ module accb_top_result (
   // ---------------------------------------------------------------------------
 
   // The head register is the port register, and five more entries wait
-  // behind it in a circular store.
-  assign res_pop     = res_valid_reg & res_ready;
+  // behind it in a circular store. Every pair enters the store, so its gates
+  // and write pointer never see res_ready. The port input only selects
+  // between next states formed from registers.
   assign head_load   = ~res_valid_reg | res_ready;
   assign store_empty = store_count == 3'd0;
-  assign from_store  = head_load & ~store_empty;
-  assign from_input  = head_load & store_empty & out_valid;
-  assign store_write = out_valid & ~from_input;
+  assign move        = head_load & ~store_empty;
 
-  always_comb begin
-    store_count_next = store_count;
-    if (store_write && !from_store) begin
-      store_count_next = store_count + 3'd1;
-    end else if (from_store && !store_write) begin
-      store_count_next = store_count - 3'd1;
-    end
-  end
-
-  assign head_valid_next = head_load ? (from_store | from_input) : 1'b1;
-  assign total_next      = store_count_next + {2'd0, head_valid_next};
+  assign count_stay        = store_count + 3'(out_valid);
+  assign count_move        = store_count + 3'(out_valid) - 3'd1;
+  assign read_pointer_move = (read_pointer == 3'(STORE - 1)) ? 3'd0 : read_pointer + 3'd1;
 
   // The drain launches a pair only on its registered copy of out_ready, and
   // up to three pairs can follow once ready falls, so ready is held high
-  // only while at most two entries are in use.
+  // only while at most two entries are in use. A move leaves the total
+  // unchanged, and a pop without a move lowers it by one.
+  assign ready_stay = count_stay + 3'(res_valid_reg) <= 3'd2;
+  assign ready_move = count_stay <= 3'd2;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       res_valid_reg <= 1'b0;
+      res_pop       <= 1'b0;
       out_ready     <= 1'b0;
       store_count   <= 3'd0;
       read_pointer  <= 3'd0;
       write_pointer <= 3'd0;
     end else begin
-      res_valid_reg <= head_valid_next;
-      out_ready     <= total_next <= 3'd2;
-      store_count   <= store_count_next;
-      if (from_store) begin
-        read_pointer <= (read_pointer == 3'(STORE - 1)) ? 3'd0 : read_pointer + 3'd1;
+      res_valid_reg <= head_load ? ~store_empty : 1'b1;
+      res_pop       <= res_valid_reg & res_ready;
+      out_ready     <= head_load ? ready_move : ready_stay;
+      store_count   <= move ? count_move : count_stay;
+      if (move) begin
+        read_pointer <= read_pointer_move;
       end
-      if (store_write) begin
+      if (out_valid) begin
         write_pointer <= (write_pointer == 3'(STORE - 1)) ? 3'd0 : write_pointer + 3'd1;
       end
     end
@@ -96,7 +93,7 @@ module accb_top_result (
 
     accb_clk_gate u_gate (
       .clk       (core_clk),
-      .enable    (store_write && write_pointer == 3'(i)),
+      .enable    (out_valid && write_pointer == 3'(i)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -121,15 +118,17 @@ module accb_top_result (
   // Head register
   // ---------------------------------------------------------------------------
 
+  // The gate opens whenever the store holds a pair, and res_ready then
+  // chooses between the next pair and the present one.
   accb_clk_gate u_head_gate (
     .clk       (core_clk),
-    .enable    (from_store | from_input),
+    .enable    (~store_empty),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    res_data <= store_empty ? out_data : store_head;
+    res_data <= head_load ? store_head : res_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -149,7 +148,7 @@ module accb_top_result (
 
   a_no_overflow : assert property (
     @(posedge core_clk) disable iff (!rst_n || !reset_seen)
-    store_count <= 3'(STORE)
+    store_count <= 3'(STORE) && !(store_count == 3'(STORE) && out_valid && !move)
   );
 `endif
 
