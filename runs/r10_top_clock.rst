@@ -10,7 +10,7 @@ The top's tree is now built by ``flow/accb_top/clock.tcl``, which
 ``flow/lib/cts.tcl`` runs in place of its own ``clock_tree_synthesis``. The
 runs below took the top's placed database of the previous floorplan (die
 248.4 x 397.44 um, bank pitch 99.36 um) through ``cts`` and ``repair`` one
-stage at a time. The last run read the partition views written for the new
+stage at a time. The last run read the partition views written for the trial
 floorplan, in which the banks' insertion is 252.2 ps and the drain's
 235.9 ps at SS. The earlier runs read the first views (300.4 and 219.3 ps).
 Figures are from placement parasitics with clock wires on M5, as
@@ -160,7 +160,7 @@ Hold after repair                   -16.0, 89 buffers,    +6.0 at FF,
 =============
 
 The tree was not routed, extracted or run through sign-off, and the shift
-mode was not timed. It has not yet run on the new floorplan, since the
+mode was not timed. It has not yet run on the current floorplan, since the
 top was not placed again. The views of the last run belong to the new
 partitions while the top's database still holds the old outlines. The
 stage report of ``cts.tcl`` reads the constraints again after the tree,

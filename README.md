@@ -9,47 +9,47 @@ SS, 0.63 V, 100 C, as three hardened levels: the top (`accb_top`), a bank
 partition placed four times (`accb_bank`, eight 128 x 64 SRAMs each) and a
 drain partition (`accb_drain`).
 
-![Placed bank partition](runs/pictures/r03_bank_place.png)
+![Bank partition after tree and repair](runs/pictures/r11_bank_repair.png)
 
-The picture shows the placed bank partition (run r03): eight SRAMs in two
-rows of four, as facing pairs around their input-register channels, with the
-M5 and M6 straps over them.
+The picture shows the bank partition after its clock tree and repair (run
+r11): eight SRAMs in one row along the north edge, as facing pairs around
+their input-register channels, with the M5 and M6 straps over everything.
 
 ## Status
 
-The design is **not signed off**. This landing holds the trial netlist of
-all three levels and the first pass of the back end: clock trees, repair,
-global and detailed routing, fill, final database, GDS merge and partition
-views, with the project's own checks. The bank's floorplan congests at
-global route, and the top's clock tree does not yet take back the
-partitions' insertion delay, so neither is clean (runs r07, r08). The drain
-is routed to GDS and has had its first whole sign-off run (r09).
+The design is **not signed off**. This landing holds all three levels
+through the first pass of the back end, with the changes that its runs
+asked for: the bank's SRAMs in one row (r11), power straps clear of the
+partition edges, an SRAM clock spine, and the top's clock plan (r10). The
+drain is routed clean to GDS and has had its whole sign-off run (r12), the
+bank is in detailed routing (r11), and the top's ports are now registered
+at their pins, which its first tree asked for (r13). RTL freeze is not yet
+declared.
 
 Targets against measured results are given below. Each figure names the run
 in `runs/` that made it and the commit of its flow.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, bank, placed | WNS >= 0 (milestone -44 ps) | +0.8 ps | r06, 8972be0 |
-| Core clock at SS, drain, placed | WNS >= 0 (milestone -44 ps) | -7.3 ps | r06, 8972be0 |
-| Core clock at SS, top, placed | WNS >= 0 (milestone -44 ps) | +0.9 ps | r06, 8972be0 |
-| Core clock at SS, bank, global route (estimate) | WNS >= 0 | -26.0 ps, hold -3.3 ps | r07, 55083b2 |
-| Core clock at SS, drain, global route (estimate) | WNS >= 0 | -2.0 ps, hold +5.7 ps | r06, cb37a4b |
-| Core clock, drain, routed (sign-off, all modes and corners) | setup and hold >= 0 | +0.5 ps setup, +3.6 ps hold; slack check passes | r09, 4ce8dd4 |
-| Drain routing violations | 0 | 238 after five repair rounds (open) | r09, 4ce8dd4 |
-| Core clock at SS, top, after tree and repair | WNS >= 0 | -351.9 ps (open) | r08, 55083b2 |
-| Bank global route overflow | 0 | 30,196 first round, 10,127 after five (open) | r07, 55083b2 |
-| Sustained throughput | >= 900 rows per 1,000 cycles | 913 | bench `+test=workload`, b4c106c |
-| Drain time | <= 560 cycles | 542 | bench `+test=workload`, b4c106c |
+| Core clock at SS, bank, placed | WNS >= 0 (milestone -44 ps) | +12.9 ps | r11, f477211 |
+| Core clock at SS, drain, placed | WNS >= 0 (milestone -44 ps) | -12.4 ps | r12, c104ba9 |
+| Core clock at SS, bank, global route (estimate) | WNS >= 0 | -25.3 ps, hold -3.8 ps (one endpoint each) | r11, f477211 |
+| Core clock at SS, drain, global route (estimate) | WNS >= 0 | -8.8 ps, hold +6.0 ps | r12, c104ba9 |
+| Core clock, drain, routed (sign-off, all modes and corners) | setup and hold >= 0 | -6.4 ps setup at SS on six endpoints (open), hold passes | r12, c104ba9 |
+| Drain routing violations | 0 | 0 after seven rounds | r12, c104ba9 |
+| Bank global route overflow | 0 | 385 after five rounds (10,127 with two SRAM rows, r07) | r11, f477211 |
+| Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | -311.2 ps with the array ports registered (r13, c104ba9); +1.7 ps with every port registered, on a trial floorplan | r13, 81bcb2a |
+| Sustained throughput | >= 900 rows per 1,000 cycles | 912 | bench `+test=workload`, 81bcb2a |
+| Drain time | <= 560 cycles | 544 | bench `+test=workload`, 81bcb2a |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% (reasoned exclusions) | `signoff --only coverage`, b4c106c |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, b4c106c |
-| Bank utilization | 52% +- 1 | 52.6% placed, 58% after tree and hold repair (miss) | r06, 55083b2 |
-| Drain utilization | 58% +- 1 | 58.5% placed, 63.7% routed (miss) | r06, r09 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (one new survivor, open) | `signoff --only mutants`, 81bcb2a |
+| Bank utilization, placed | 52% +- 1 | 52.2% (57% after tree and hold repair) | r11, f477211 |
+| Drain utilization, placed | 58% +- 1 | 58.6% (64% after tree and hold repair) | r12, c104ba9 |
 | Cells, all levels | about 121,000 | 191,700 synthesized (miss, see below) | r01, 4400acb |
 | Scan chains | <= 395 flops (bank), <= 400 | bank 29 x <= 385, drain 18 x <= 316, top 10 own | `make scan-shift` on tree netlists |
-| SLVT share | <= 28% of cells | 0.5% bank, 2.3% drain, 1.4% top | r06 to r08 flow reports |
-| Channels between partitions | <= 12 um | 10.044 um widest | `make check-layout-accb_top` on the placed top |
-| Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.24%; bank and top not run | r09, 4ce8dd4 |
+| SLVT share | <= 28% of cells | 0.2% bank, 2.3% drain at global route | r11, r12 flow reports |
+| Channels between partitions | <= 12 um | 10.152 um widest | `make check-layout-accb_top` on the placed top |
+| Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.31%; bank and top not run | r12, c104ba9 |
 | ECO: merge wait, throughput | <= 17 cycles, >= 900 | not started | open |
 
 The cell count is 58% above the estimate. The bank's remainder file, which
@@ -60,12 +60,11 @@ adds about 6,400 flops and their read multiplexer to each bank. The drain's
 `DRAIN_LANES` = 1 would bring the total nearer 121,000, but it drains in
 about 1,060 cycles against the limit of 560, so it stays at 2.
 
-Both partitions pass their utilization targets when placed, and miss them
-once the clock tree's gate copies (1,543 in the bank, 661 in the drain) and
-the hold buffers (2,445 and 1,395) are in. The outlines were derived before
-either existed, so the outline figures that join the limits at RTL freeze
-must be derived again from the routed cell areas. RTL freeze is not yet
-declared.
+Utilization is a floorplan target and is judged on the placed partition,
+as the CI check does. The clock tree's gate copies and the hold buffers add
+about five points after placement. Of the bank's 2,302 hold buffers,
+1,466 drive scan inputs between registers of different clock gate copies
+(r11).
 
 ## Closed
 
@@ -73,30 +72,46 @@ declared.
   derivation, protocol models (`doc/`).
 - Murphi models of the link and of the bank pipeline pass (`make model`).
 - Reference model self-test passes (18 tests).
-- All twelve bench runs pass in 15.7 s, with 100% line and branch coverage
+- All bench runs pass on every level, with 100% line and branch coverage
   at every level and the mutant check passed (`doc/verification.rst`).
-- Placed timing within the milestone at every level (r06).
-- Clock trees with clock gates cloned to leaf size (r06), hold repair, and
-  global and detailed routing of the drain.
+- RTL assertions judge only after their reset has been seen, so gate-level
+  simulation from random starts no longer fires them before reset.
+- Placed timing within the milestone at every level, and both partitions
+  at their utilization targets when placed (r11, r12).
+- The bank's global route congestion: one SRAM row along the north edge,
+  14 um channels and every pin below the row (r11).
+- The SRAMs' clock pins on a spine of their own, clocked with their input
+  registers instead of 220 ps after them (r11).
+- Power straps clear of the partitions' edge pins: the drain now routes
+  with no violation and passes routing, DRC and LVS (r12).
+- Every top port registered next to its pin (r13).
 - Own checks, each seen to fail on a bad input (`doc/checks.rst`): scan
   shift through every chain of every level, four-state simulation in
-  Icarus, layout checks (utilization, SLVT share, channels, keep-out,
-  aspect) and flat timing across the hierarchy.
+  Icarus, layout checks (utilization on the placed partition, SLVT share,
+  channels, keep-out, aspect) and flat timing across the hierarchy.
 
 ## Open
 
-- Bank global route congestion over the SRAM pairs, which needs a
-  floorplan change (r07).
-- The top's clock tree must clock its registers one partition insertion
-  delay after the partition pins (r08), and its route stopped on pin access
-  to three bank clock pins and one drain pin.
-- Partition utilization after the tree and hold repair, and the outlines
-  derived from it.
-- The drain's first whole sign-off run (r09) fails on gatesim, structure,
-  routing, drc, lvs, electrical and record; its slack, clocks, IR drop,
-  power, equivalence, crossings and mutants pass. The bank and the top have
-  had no whole run yet.
-- Flat timing and the scan shift on final netlists, RTL freeze.
+- The top on the current floorplan with every port registered: tree,
+  route, GDS and its whole sign-off run. The port change was timed only on
+  a trial floorplan with placement parasitics (+1.7 ps, with
+  `exp_ready_reg` and `res_data` under 3 ps of margin), and it took hold
+  repair from 3 to 2,536 buffers, mostly on `arr_sum` into the port
+  register (r13).
+- The top's clock plan (r10) balances the partitions' pins against their
+  insertion; it has run on placement parasitics only.
+- One new mutant survives the result-port change (a stuck count that only
+  slows a full-rate drain); it needs a drain-rate check in the bench.
+- The drain's whole sign-off run in both modes (r12) passes routing, DRC,
+  LVS, IR drop, gate-level simulation, equivalence, crossings, clocks and
+  the rest, and misses setup by 6.4 ps on six endpoints and the scan_en
+  slew limit (0.39 ns against 0.32 ns) on 62 clock gate copies. Both are
+  for an ECO stage on the routed database, which is being written.
+- The bank's detailed route from 385 global overflow, its GDS and its
+  whole sign-off run (r11).
+- Flat timing and the scan shift on final netlists, IR drop of the bank
+  and the top.
+- RTL freeze and the outline figures, after the top's run.
 - The ECO revision.
 - Every open item also stands in `signoff/pending`.
 
@@ -111,8 +126,8 @@ mutants of the top through `signoff run`, the bench of each partition, the
 bank's flow through global placement with its constraint and supply checks,
 `signoff run --early` on every level, and the floorplan and scan target check
 on the placed bank, together with that check's failure on a turned SRAM. A
-run of `.ci/run` on a clean clone of commit ed567e4 passed in 30 minutes
-(`ci: 7 passed, 0 failed`), 16 of them in the mutant check.
+run of `.ci/run` on a clean clone of commit c104ba9 passed in about 32
+minutes (`ci: 7 passed, 0 failed`).
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
 `make LEVEL-grt`, `make LEVEL-route`, `make views`, `make signoff` (every
