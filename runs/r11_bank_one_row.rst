@@ -126,6 +126,16 @@ One endpoint misses setup after the global route's repair
 3.8 ps. Repair put 2,302 hold buffers in: 1,466 on scan inputs, 62 on SRAM
 inputs and the rest on logic.
 
+The detailed route from that global route converged in seven rounds::
+
+  [INFO DRT-0199]   Number of violations = 17241.
+  [INFO DRT-0199]   Number of violations = 2818.
+  [INFO DRT-0199]   Number of violations = 2169.
+  [INFO DRT-0199]   Number of violations = 198.
+  [INFO DRT-0199]   Number of violations = 61.
+  [INFO DRT-0199]   Number of violations = 61.
+  [INFO DRT-0199]   Number of violations = 0.
+
 5 SRAM pins off the routing grid
 ================================
 

@@ -22,7 +22,7 @@ through the first pass of the back end, with the changes that its runs
 asked for: the bank's SRAMs in one row (r11), power straps clear of the
 partition edges, an SRAM clock spine, and the top's clock plan (r10). The
 drain is routed clean to GDS and has had its whole sign-off run (r12), the
-bank is in detailed routing (r11), and the top's ports are now registered
+bank is routed with no violation (r11), and the top's ports are now registered
 at their pins, which its first tree asked for (r13). RTL freeze is not yet
 declared.
 
@@ -107,8 +107,8 @@ about five points after placement. Of the bank's 2,302 hold buffers,
   the rest, and misses setup by 6.4 ps on six endpoints and the scan_en
   slew limit (0.39 ns against 0.32 ns) on 62 clock gate copies. Both are
   for an ECO stage on the routed database, which is being written.
-- The bank's detailed route from 385 global overflow, its GDS and its
-  whole sign-off run (r11).
+- The bank's GDS and its whole sign-off run. Its detailed route from 385
+  global overflow converged to no violation in seven rounds (r11).
 - Flat timing and the scan shift on final netlists, IR drop of the bank
   and the top.
 - RTL freeze and the outline figures, after the top's run.
