@@ -33,6 +33,7 @@ r10     top         tree and repair      -103.4      -18,962.6    +6.0    n/a   
 r11     bank        global route         -25.3       -25.5        -3.8    385       n/a    9,763, 58%
 r12     drain       sign-off run         -6.4        -19.8        +3.6    0         0      4,797, 64%
 r13     top         tree and repair      +1.7        0.0          +6.0    n/a       n/a    trial floorplan
+r14     top         tree and repair      -0.2        -0.3         +6.0    n/a       n/a    78,892, 80%
 ======  ==========  ===================  ==========  ===========  ======  ========  =====  ==================
 
-The records are ``r01_first_synthesis.rst`` to ``r13_top_port_registers.rst``.
+The records are ``r01_first_synthesis.rst`` to ``r14_top_current_floorplan.rst``.

@@ -38,7 +38,7 @@ in `runs/` that made it and the commit of its flow.
 | Core clock, drain, routed (sign-off, all modes and corners) | setup and hold >= 0 | -6.4 ps setup at SS on six endpoints (open), hold passes | r12, c104ba9 |
 | Drain routing violations | 0 | 0 after seven rounds | r12, c104ba9 |
 | Bank global route overflow | 0 | 385 after five rounds (10,127 with two SRAM rows, r07) | r11, f477211 |
-| Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | -311.2 ps with the array ports registered (r13, c104ba9); +1.7 ps with every port registered, on a trial floorplan | r13, 81bcb2a |
+| Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | -0.2 ps, hold +6.0 ps, 5 hold buffers, with every port registered (-351.9 ps in r08) | r14, 81bcb2a |
 | Sustained throughput | >= 900 rows per 1,000 cycles | 912 | bench `+test=workload`, 81bcb2a |
 | Drain time | <= 560 cycles | 544 | bench `+test=workload`, 81bcb2a |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% (reasoned exclusions) | `signoff --only coverage`, b4c106c |
@@ -92,12 +92,10 @@ about five points after placement. Of the bank's 2,302 hold buffers,
 
 ## Open
 
-- The top on the current floorplan with every port registered: tree,
-  route, GDS and its whole sign-off run. The port change was timed only on
-  a trial floorplan with placement parasitics (+1.7 ps, with
-  `exp_ready_reg` and `res_data` under 3 ps of margin), and it took hold
-  repair from 3 to 2,536 buffers, mostly on `arr_sum` into the port
-  register (r13).
+- The top's route, GDS and whole sign-off run. With every port registered
+  it reaches -0.2 ps and +6.0 ps hold after tree and repair on the current
+  floorplan, on placement parasitics and early partition views (r14); the
+  result port's head register has no margin left.
 - The top's clock plan (r10) balances the partitions' pins against their
   insertion; it has run on placement parasitics only.
 - One new mutant survives the result-port change (a stuck count that only
