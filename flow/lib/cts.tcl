@@ -43,6 +43,21 @@ proc split_pins {pins limit span} {
   return [concat [split_pins $low $limit $span] [split_pins $high $limit $span]]
 }
 
+# A gate whose registers all stand in one exclusive region (a bank's SRAM
+# channel) joins that region, or the legalizer puts it outside and its leaf
+# wire runs round the SRAM: 104 ps of clock slew at TT in r11.
+proc join_region {gate pins} {
+  set groups {}
+  foreach pin $pins {
+    set group [[$pin getInst] getGroup]
+    if {$group eq "NULL"} return
+    if {$group ni $groups} { lappend groups $group }
+  }
+  if {[llength $groups] == 1 && [$gate getGroup] eq "NULL"} {
+    [lindex $groups 0] addInst $gate
+  }
+}
+
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $gate_master]
 set gates  {}
@@ -87,6 +102,7 @@ foreach gate $gates {
     }
     $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $clone setPlacementStatus PLACED
+    join_region $clone $group
     incr clones
   }
 
@@ -100,6 +116,7 @@ foreach gate $gates {
   }
   set count [llength [lindex $groups 0]]
   $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  join_region $gate [lindex $groups 0]
 }
 puts "clock gates: [llength $gates], clones added: $clones"
 detailed_placement -max_displacement {60 60}
@@ -174,9 +191,11 @@ if {[llength $macro_clock_pins]} {
     dict lappend macros [$pin getInst] $pin
   }
   dict for {macro pins} $macros {
+    # The net's name differs from its driver's: the sign-off timer read
+    # no parasitics for nets named like an instance (r11).
     set name "[$macro getName]_clock"
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$driver findITerm A] connect $spine
     [$driver findITerm Y] connect $net
