@@ -30,7 +30,7 @@ r07     bank        global route         n/a         n/a          n/a     30,196
 r08     top         tree and repair      -351.9      -40,031.4    -16.0   n/a       n/a    78,790, 80%
 r09     drain       sign-off run         +0.5        0.0          +3.6    0         238    4,834, 64%
 r10     top         tree and repair      -103.4      -18,962.6    +6.0    n/a       n/a    78,404, 80%
-r11     bank        global route         -25.3       -25.5        -3.8    385       n/a    9,763, 58%
+r11     bank        sign-off run         -29.4       -403.6       +3.2    385       0      9,763, 58%
 r12     drain       sign-off run         -6.4        -19.8        +3.6    0         0      4,797, 64%
 r13     top         tree and repair      +1.7        0.0          +6.0    n/a       n/a    trial floorplan
 r14     top         tree and repair      -0.2        -0.3         +6.0    n/a       n/a    78,892, 80%

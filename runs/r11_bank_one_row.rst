@@ -157,3 +157,53 @@ edge, and in x to 0.048 um for R0 and 0.016 um past it for MY, so that
 every pin lies on an M4 track and under an M5 track. The two-row
 floorplan of r07 had its north row at the same height, so the same fault
 was in its first detailed route.
+
+6 Sign-off run
+==============
+
+The bank's final database (extracted: setup -29.4 ps at SS on the drain read
+mux registers, hold +3.2 ps) was taken to GDS and through
+``signoff run signoff/accb_bank.toml -j 6 --record`` (43 minutes). It ended
+in SIGNOFF FAIL with 15 checks passed, among them placement, grid, routing,
+DRC and LVS, macros, coverage and bench::
+
+  PASS  routing      6 of 6 items passed, 1075 s
+  PASS  drc          3 of 3 items passed, 1566 s
+  PASS  lvs          7 of 7 items passed, 244 s
+  FAIL  slack        35 of 36 items passed, 527 s
+        fail setup/func/SS: -0.029375 ns (at least 0), g_lane[0].u_lane.s4_address[2]$_DFF_P_/QN
+        to drain_rem[4]$_DFF_P_/D; 29 of 24776 endpoints miss, by 0.4036 ns in all
+  FAIL  clocks       8 of 10 items passed, 1105 s
+        fail slew/func/TT: 104.26 ps (at most 60), g_lane[0].u_lane.write_data[48]$_DFF_P_/CLK;
+        21 of 11139 pins over
+  FAIL  electrical   7 of 13 items passed, 526 s
+        fail slew/func/SS: 175 pins over; worst _36058_/A 0.4372 ns (at most 0.32)
+  FAIL  mutants      1 of 2 items passed, 1697 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught
+  ERROR equiv        0 of 1 items passed, 62 s
+        error run: yosys exited with 1: final.v:134787: ERROR: Cannot add cell
+        `\g_lane[0].u_sram.u_macro_clock' because a signal with the same name was already created
+
+The findings and their causes are given below.
+
+* The eight SRAM spine nets had the names of their driving buffers. Yosys
+  cannot read such a netlist, so rtl, structure, crossings, equiv, power,
+  IR and the final netlist's gate-level simulation stopped with an error,
+  and the timer read no parasitics for those nets. The tree stage now
+  names the nets NAME_net (commit d5eb732).
+* 21 channel registers had 104 ps of clock slew, because their clock gate
+  copy had been legalized outside the exclusive channel and its leaf wire
+  ran round the SRAM. A gate whose registers all stand in one region now
+  joins it (commit d5eb732). On the placed bank every channel then holds
+  16 gate copies.
+* Setup misses by 29.4 ps on 29 drain read mux registers, and 175 pins
+  miss the slew limit, after routing. Both are for the scripted ECO stage
+  on the routed database.
+* The mutant draw changed with the bank's netlist. Five of 30 survive in
+  the whole draw, one more than the bar allows (two SRAM read enables stuck
+  at 1, a remainder file clock gate input inverted, a merge request term
+  inverted and ``grant_marker`` inverted), and five of 20 in the control
+  draw (numbers 91, 92, 93, 105 and 108), which passes. They need tests
+  that observe them.
+
+The bank has not been run again from its tree with these fixes.

@@ -9,11 +9,12 @@ SS, 0.63 V, 100 C, as three hardened levels: the top (`accb_top`), a bank
 partition placed four times (`accb_bank`, eight 128 x 64 SRAMs each) and a
 drain partition (`accb_drain`).
 
-![Bank partition after tree and repair](runs/pictures/r11_bank_repair.png)
+![Routed bank partition](runs/pictures/r11_bank_route.png)
 
-The picture shows the bank partition after its clock tree and repair (run
-r11): eight SRAMs in one row along the north edge, as facing pairs around
-their input-register channels, with the M5 and M6 straps over everything.
+The picture shows the routed bank partition (run r11): eight SRAMs in one
+row along the north edge, as facing pairs around their input-register
+channels, with the lanes, the input band and the drain read mux in the
+band below them.
 
 ## Status
 
@@ -21,8 +22,8 @@ The design is **not signed off**. This landing holds all three levels
 through the first pass of the back end, with the changes that its runs
 asked for: the bank's SRAMs in one row (r11), power straps clear of the
 partition edges, an SRAM clock spine, and the top's clock plan (r10). The
-drain is routed clean to GDS and has had its whole sign-off run (r12), the
-bank is routed with no violation (r11), and the top's ports are now registered
+drain and the bank are routed with no violation to GDS and have had their
+whole sign-off runs (r12, r11), and the top's ports are now registered
 at their pins, which its first tree asked for (r13). RTL freeze is not yet
 declared.
 
@@ -38,6 +39,8 @@ in `runs/` that made it and the commit of its flow.
 | Core clock, drain, routed (sign-off, all modes and corners) | setup and hold >= 0 | -6.4 ps setup at SS on six endpoints (open), hold passes | r12, c104ba9 |
 | Drain routing violations | 0 | 0 after seven rounds | r12, c104ba9 |
 | Bank global route overflow | 0 | 385 after five rounds (10,127 with two SRAM rows, r07) | r11, f477211 |
+| Core clock, bank, routed (sign-off, all modes and corners) | setup and hold >= 0 | -29.4 ps setup at SS on 29 endpoints (open), hold passes | r11, 8dfa2a2 |
+| Bank routing violations and DRC | 0 | 0 and 0; LVS passes | r11, 8dfa2a2 |
 | Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | -0.2 ps, hold +6.0 ps, 5 hold buffers, with every port registered (-351.9 ps in r08) | r14, 81bcb2a |
 | Sustained throughput | >= 900 rows per 1,000 cycles | 912 | bench `+test=workload`, 81bcb2a |
 | Drain time | <= 560 cycles | 544 | bench `+test=workload`, 81bcb2a |
@@ -105,8 +108,14 @@ about five points after placement. Of the bank's 2,302 hold buffers,
   the rest, and misses setup by 6.4 ps on six endpoints and the scan_en
   slew limit (0.39 ns against 0.32 ns) on 62 clock gate copies. Both are
   for an ECO stage on the routed database, which is being written.
-- The bank's GDS and its whole sign-off run. Its detailed route from 385
-  global overflow converged to no violation in seven rounds (r11).
+- The bank's whole sign-off run (r11) passes routing, DRC, LVS, placement,
+  grid, macros, coverage and bench. It misses setup by 29.4 ps on the
+  drain read mux and the slew limit on 175 pins after routing (for the
+  ECO stage), clock slew on 21 channel registers and the parasitics of
+  eight SRAM spine nets (both fixed in the tree stage by d5eb732, not yet
+  rerun), and one mutant over the bar. Equivalence, crossings, power, IR
+  and the final netlist's gate-level simulation could not read the
+  netlist, whose spine nets shared their drivers' names (fixed likewise).
 - Flat timing and the scan shift on final netlists, IR drop of the bank
   and the top.
 - RTL freeze and the outline figures, after the top's run.
