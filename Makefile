@@ -105,6 +105,11 @@ build/%/5_1_grt.odb: build/%/4_2_repair.odb flow/lib/grt.tcl
 build/%/5_2_route.odb: build/%/5_1_grt.odb flow/lib/drt.tcl
 	$(call run_openroad,$*,drt,5_2_route)
 
+# Repair of the last setup and slew misses on the routed database. It is
+# not yet part of the chain to fill: its first runs are still being judged.
+build/%/5_3_eco.odb: build/%/5_2_route.odb flow/lib/eco.tcl
+	$(call run_openroad,$*,eco,5_3_eco)
+
 
 # ----------------------------------------------------------------------------
 # Named targets
@@ -125,6 +130,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/3_place.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/4_2_repair.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-grt: build/$(level)/5_1_grt.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/5_2_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-eco: build/$(level)/5_3_eco.odb))
 
 # Constraints and taps of each placed level, judged by the sign-off command
 define early_rule

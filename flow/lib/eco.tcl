@@ -1,0 +1,313 @@
+# ============================================================================
+# eco.tcl : timing and slew repair on a routed partition
+# ============================================================================
+
+source flow/lib/common.tcl
+load_stage 5_2_route {SS FF}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Placement estimates are set up first, so that nets which repair edits get
+# a wire model of their own. Every other net keeps the extracted parasitics
+# of the last final database, read per corner over the estimates. A file
+# older than the routed database belongs to an earlier route and is skipped.
+estimate_parasitics -placement
+set extracted 0
+foreach corner {ss ff} {
+  set file $build/6_final_$corner.spef
+  if {[file exists $file] && [file mtime $file] >= [file mtime $build/5_2_route.odb]} {
+    read_spef -corner $corner $file
+    incr extracted
+  }
+}
+if {$extracted < 2} {
+  puts "no extracted parasitics for every corner, so all nets are estimated from the global route"
+  global_route
+  estimate_parasitics -global_routing
+}
+
+puts "before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/$stage.before.rpt
+
+# ----------------------------------------------------------------------------
+# Netlist before repair
+# ----------------------------------------------------------------------------
+
+# Each net is known by its pins and each cell by its master and location,
+# so that the nets to reroute can be found once repair and legalisation
+# are done.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Slew on the scan enable tree
+# ----------------------------------------------------------------------------
+
+# Long scan enable nets are slow from their wire, not their driver, and
+# repair_design only buffers ahead of the wire. Their loads are therefore
+# split into local groups first, each behind a buffer at its centre, so
+# that no SE pin is more than about half a group's span from its driver.
+set enable_span  25
+set enable_gates 16
+set enable_cell  BUFx8_ASAP7_75t_L
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups of pins within span (half perimeter, DBU) and with at most gates
+# clock gates, by halving the longer side of their bounding box
+proc split_loads {pins gates span} {
+  set xs {}
+  set ys {}
+  set count 0
+  foreach pin $pins {
+    lassign [pin_centre $pin] x y
+    lappend xs $x
+    lappend ys $y
+    if {[string match ICG* [[[$pin getInst] getMaster] getName]]} { incr count }
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || ($count <= $gates && $dx + $dy <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [pin_centre $pin] $axis] $pin]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low  [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}]
+  set high [lmap item [lrange $keyed $half end] {lindex $item 1}]
+  return [concat [split_loads $low $gates $span] [split_loads $high $gates $span]]
+}
+
+# Scan enable nets, from the port through buffers and inverters
+set enable_nets {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  lappend enable_nets $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {INV*} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
+# The tree is held constant in the functional SDC, so buffering and repair
+# only see it with the case lifted.
+release_test_ports
+
+# Split nets
+set scale [$block getDbUnitsPerMicron]
+set split_nets 0
+set split_buffers 0
+foreach net $enable_nets {
+  set loads {}
+  set enables {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    if {[[$iterm getMTerm] getName] eq "SE"} { lappend enables $iterm }
+  }
+  if {[llength $enables] == 0} continue
+  set groups [split_loads $loads $enable_gates [expr {$enable_span * $scale}]]
+  if {[llength $groups] < 2} continue
+
+  set name [$net getName]
+  set sta_pins [dict create]
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  incr split_nets
+  foreach group $groups {
+    if {[llength $group] < 2} continue
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach iterm $group {
+      lassign [pin_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins [dict get $sta_pins $iterm]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $scale}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $scale}]
+    insert_buffer \
+      -net         [get_nets $name] \
+      -load_pins   $pins \
+      -buffer_cell $enable_cell \
+      -location    [list $x $y] \
+      -buffer_name scan_enable_split \
+      -net_name    scan_enable_split
+    incr split_buffers
+  }
+}
+puts "scan enable: $split_buffers buffers on $split_nets of [llength $enable_nets] nets"
+
+# A margin of 10% stands in for the routing that the new buffers have yet
+# to get.
+repair_design -slew_margin 10 -cap_margin 10
+hold_test_ports
+
+# ----------------------------------------------------------------------------
+# Setup at SS, then hold only where setup repair broke it
+# ----------------------------------------------------------------------------
+
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+allow_slvt
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "worst hold slack %.1f ps before setup repair, %.1f after" $hold_before $hold_after]
+if {$hold_after < 0} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  repair_timing -hold -hold_margin 6 -skip_buffer_removal
+}
+
+# ----------------------------------------------------------------------------
+# Legalisation of new and resized cells
+# ----------------------------------------------------------------------------
+
+# Every unchanged cell is locked, so that the legaliser moves only what
+# repair added or resized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] ne [cell_state $inst]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------------
+
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set changed_cells $name 1
+  }
+}
+
+set touched 0
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$moved} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set moved 1
+        break
+      }
+    }
+  }
+  if {!$moved} continue
+  incr touched
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $changed_cells] cells new, resized or moved, $touched nets touched, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# A rerouted block can stop with DRT-1231 on a pin of an untouched net that
+# has lost its access point. The wires of the nets named in that message are
+# removed and the router runs once more.
+if {[catch {
+  detailed_route \
+    -output_drc      $reports/$stage.drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
+} message]} {
+  puts "detailed_route stopped: $message"
+  if {![string match *1231* $message]} {
+    error $message
+  }
+  set names {}
+  foreach word [regexp -all -inline {\S+/\S+} $message] {
+    set iterm [$block findITerm [string trim $word {().,}]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "wires removed on [llength [lsort -unique $names]] nets without access, routing again"
+  detailed_route \
+    -output_drc      $reports/$stage.drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Unchanged nets keep their extracted parasitics and touched nets their
+# placement estimates until the final stage extracts again.
+report_stage_timing
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/$stage.after.rpt
+report_stage_area
+save_stage

@@ -137,7 +137,8 @@ run of `.ci/run` on a clean clone of commit c104ba9 passed in about 32
 minutes (`ci: 7 passed, 0 failed`).
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
-`make LEVEL-grt`, `make LEVEL-route`, `make views`, `make signoff` (every
+`make LEVEL-grt`, `make LEVEL-route`, `make LEVEL-eco` (repair on the
+routed database, not yet in the chain to fill), `make views`, `make signoff` (every
 level to its GDS and `signoff run` on each), `make early`, `make model`,
 `make scan-shift`, `make fourstate`, `make check-layout`,
 `make flat-timing`, and the `-fault` twin of each own check.
