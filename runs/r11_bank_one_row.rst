@@ -207,3 +207,25 @@ The findings and their causes are given below.
   that observe them.
 
 The bank has not been run again from its tree with these fixes.
+
+7 Second run with the spine nets renamed
+========================================
+
+To see what the unreadable netlist had hidden, the eight spine nets were
+renamed NAME_net in the filled database by a one-off script (the rename
+that the tree stage now makes, not a flow stage), and the final stage, the
+GDS and ``signoff run signoff/accb_bank.toml -j 8`` were run again (34
+minutes). It ended in SIGNOFF FAIL with 22 checks passed: equivalence,
+rtl, structure, crossings, parasitics, power and the final netlist's
+gate-level simulation (24 of 24) now pass. Besides the misses of section 6
+(slack, clocks, electrical, mutants), the static IR drop is over the
+partition's 1% at the SRAM clock drivers in the channels::
+
+  FAIL  ir           0 of 2 items passed, 2023 s
+        fail drop/VDD: 1.2734 % (at most 1), 8.91 mV at g_lane[1].u_sram.u_macro_clock (45.522, 92.88)
+        fail drop/VSS: 1.3359 % (at most 1), 9.35 mV at g_lane[1].u_sram.u_macro_clock (45.522, 93.15)
+
+The channels' rails reach the M5 straps only where two or three straps
+cross a 14 um channel, near the north edge, and the spine's BUFx12f there
+switches the SRAMs' 50 fF of clock pins every cycle. The grid over the
+channels needs more straps; not changed in this run.

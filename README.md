@@ -116,6 +116,9 @@ about five points after placement. Of the bank's 2,302 hold buffers,
   rerun), and one mutant over the bar. Equivalence, crossings, power, IR
   and the final netlist's gate-level simulation could not read the
   netlist, whose spine nets shared their drivers' names (fixed likewise).
+  With those nets renamed by hand they pass, and the static IR drop reads
+  1.34% against the partition's 1% at the SRAM clock drivers in the
+  channels, which needs more straps over the channels.
 - Flat timing and the scan shift on final netlists, IR drop of the bank
   and the top.
 - RTL freeze and the outline figures, after the top's run.
