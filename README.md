@@ -44,7 +44,7 @@ in `runs/` that made it and the commit of its flow.
 | Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | -0.2 ps, hold +6.0 ps, 5 hold buffers, with every port registered (-351.9 ps in r08) | r14, 81bcb2a |
 | Sustained throughput | >= 900 rows per 1,000 cycles | 912 | bench `+test=workload`, 81bcb2a |
 | Drain time | <= 560 cycles | 544 | bench `+test=workload`, 81bcb2a |
-| Coverage, lines and branches, every level | >= 90% | 100% and 100% (reasoned exclusions) | `signoff --only coverage`, b4c106c |
+| Coverage, lines and branches, every level | >= 90% | 100% and 100% (reasoned exclusions) | sign-off runs r11, r12 and `signoff --only coverage` on the top, 81bcb2a |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (one new survivor, open) | `signoff --only mutants`, 81bcb2a |
 | Bank utilization, placed | 52% +- 1 | 52.2% (57% after tree and hold repair) | r11, f477211 |
 | Drain utilization, placed | 58% +- 1 | 58.6% (64% after tree and hold repair) | r12, c104ba9 |
@@ -52,7 +52,7 @@ in `runs/` that made it and the commit of its flow.
 | Scan chains | <= 395 flops (bank), <= 400 | bank 29 x <= 385, drain 18 x <= 316, top 10 own | `make scan-shift` on tree netlists |
 | SLVT share | <= 28% of cells | 0.2% bank, 2.3% drain at global route | r11, r12 flow reports |
 | Channels between partitions | <= 12 um | 10.152 um widest | `make check-layout-accb_top` on the placed top |
-| Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.31%; bank and top not run | r12, c104ba9 |
+| Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.31%; bank 1.34% with its spine nets renamed by hand (miss); top not run | r12, r11 |
 | ECO: merge wait, throughput | <= 17 cycles, >= 900 | not started | open |
 
 The cell count is 58% above the estimate. The bank's remainder file, which
