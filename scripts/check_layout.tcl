@@ -8,6 +8,7 @@
 set design $::env(DESIGN)
 read_db $::env(ODB)
 source scripts/keepout.tcl
+source scripts/utilization.tcl
 
 set block [ord::get_db_block]
 set unit  [expr {double([$block getDbUnitsPerMicron])}]
@@ -68,18 +69,6 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-
-# Cells with taps and row ends, plus macros, over the core
-proc utilization_of {block} {
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} continue
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-  set core [$block getCoreArea]
-  return [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-}
 
 # Utilization is a floorplan target and is judged on the placed partition
 # (PLACED), since the tree and hold repair add about five points after it.

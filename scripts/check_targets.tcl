@@ -8,6 +8,7 @@ set design $::env(DESIGN)
 set odb    $::env(ODB)
 source flow/$design/setup.tcl
 source scripts/keepout.tcl
+source scripts/utilization.tcl
 read_db $odb
 
 set block [ord::get_db_block]
@@ -63,18 +64,10 @@ if {$supply_pin_layer ne [dict get $target layer]} {
 # Utilization
 # ----------------------------------------------------------------------------
 
-set cell_area  0.0
-set macro_area 0.0
 set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
   set name [$master getName]
   if {[string match SDFH* $name]} {
     incr scan_flops
@@ -82,8 +75,7 @@ foreach inst [$block getInsts] {
     lappend plain_flops [$inst getName]
   }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization [utilization_of $block]
 set wanted [dict get $target utilization]
 if {$wanted ne "" && abs($utilization - $wanted) > 1.0} {
   fail [format "utilization %.1f%% is more than one point from %d%%" $utilization $wanted]
