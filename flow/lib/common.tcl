@@ -127,6 +127,13 @@ proc load_stage {name {corners {SS}}} {
   restrict_cells
 }
 
+# Legal placement. Repair puts buffers on long wires, some over the bank's
+# SRAM row, which is 33.6 um deep and ringed by exclusive channels: the
+# default reach of 100 rows left them unplaced (r11).
+proc legalize {} {
+  detailed_placement -max_displacement {60 60}
+}
+
 proc save_stage {} {
   global build stage
   write_db $build/$stage.odb

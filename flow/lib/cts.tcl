@@ -119,7 +119,7 @@ foreach gate $gates {
   join_region $gate [lindex $groups 0]
 }
 puts "clock gates: [llength $gates], clones added: $clones"
-detailed_placement -max_displacement {60 60}
+legalize
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -130,8 +130,9 @@ detailed_placement -max_displacement {60 60}
 set_wire_rc -clock -layer M5
 
 # Only the clock ports' nets get trees: behind a gate there is one short
-# net. Gates and partition clock pins form the builder's macro tree. A gate's clock pin loads about twice as much as a register's,
-# so the macro tree's leaves take half as many pins.
+# net. Gates and partition clock pins form the builder's macro tree. A
+# gate's clock pin loads about twice as much as a register's, so the macro
+# tree's leaves take half as many pins.
 set root_nets {}
 foreach port {core_clk ring_clk} {
   set bterm [$block findBTerm $port]
@@ -228,7 +229,7 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-detailed_placement -max_displacement {60 60}
+legalize
 check_placement -verbose
 global_connect
 

@@ -5,10 +5,7 @@
 source flow/lib/common.tcl
 load_stage 3_3_resize
 
-# Repair puts buffers on long wires, some over the bank's SRAM row, which is
-# 33.6 um deep and ringed by exclusive channels: the default reach of 100
-# rows leaves them unplaced.
-detailed_placement -max_displacement {60 60}
+legalize
 optimize_mirroring
 check_placement -verbose
 

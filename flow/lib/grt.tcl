@@ -52,7 +52,7 @@ repair_timing -hold -hold_margin 6 -skip_buffer_removal
 
 # Cells moved or added by repair are legalized and their nets rerouted.
 global_route -start_incremental
-detailed_placement -max_displacement {60 60}
+legalize
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion_repair.rpt {*}$grt_options
 global_connect
 

@@ -20,7 +20,7 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 6 -skip_buffer_removal
 
-detailed_placement -max_displacement {60 60}
+legalize
 check_placement -verbose
 global_connect
 
