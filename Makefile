@@ -96,6 +96,9 @@ build/%/3_place.odb: build/%/3_3_resize.odb flow/lib/dplace.tcl
 build/%/4_1_cts.odb: build/%/3_place.odb flow/lib/cts.tcl
 	$(call run_openroad,$*,cts,4_1_cts)
 
+# The top's own clock plan is part of its tree stage.
+build/accb_top/4_1_cts.odb: flow/accb_top/clock.tcl
+
 build/%/4_2_repair.odb: build/%/4_1_cts.odb flow/lib/repair.tcl
 	$(call run_openroad,$*,repair,4_2_repair)
 
@@ -111,6 +114,9 @@ build/%/5_2_route.spef: build/%/5_2_route.odb flow/lib/extract.tcl
 # Repair of the last setup and slew misses on the routed database
 build/%/5_3_eco.odb: build/%/5_2_route.odb build/%/5_2_route.spef flow/lib/eco.tcl
 	$(call run_openroad,$*,eco,5_3_eco)
+
+# The top rebalances its own clock plan in the ECO stage.
+build/accb_top/5_3_eco.odb: flow/accb_top/eco.tcl
 
 
 # ----------------------------------------------------------------------------

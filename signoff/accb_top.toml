@@ -56,17 +56,28 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets from the ports"
 
+# Synthesis names the crossing registers after the top nets that they drive
+# (cross_req rather than u_ring_ctrl.cross_req) and each synchronizer's
+# second stage after its output (u_ring_cross.request, u_ring_ctrl.ack_sync),
+# so the entries use the netlist's names; with the RTL's names they matched
+# nothing in the top's first sign-off run (r19).
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_ctrl.cross_req", "u_ring_cross.cross_ack"]
+from   = ["cross_req", "cross_ack"]
 reason = "four-phase request and acknowledge levels"
 
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_ring_ctrl.cross_write", "u_ring_ctrl.cross_addr", "u_ring_ctrl.cross_wdata",
-            "u_ring_cross.cross_status", "u_ring_cross.cross_rdata"]
-gated_by = ["u_ring_cross.u_req_sync.stage2", "u_ring_ctrl.u_ack_sync.stage2"]
+from     = ["cross_write", "cross_addr", "cross_wdata", "cross_status", "cross_rdata"]
+gated_by = ["u_ring_cross.request", "u_ring_ctrl.ack_sync"]
 reason   = "request and response fields are held from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in", "u_drain.scan_in"]
+modes  = ["func"]
+reason = "each partition chain's scan input runs from its top port straight to the partition's first chain flop; in this mode scan_en holds every chain flop on its functional input, and the partitions' timing views, written in this mode, keep no arc from the pin"
 
 # Ports outside the specification's groups: scan data in the functional mode
 # carries no budget of its own, so it takes the array's; clocks, resets and

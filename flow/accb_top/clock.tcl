@@ -285,7 +285,15 @@ set drain_names [lmap pin $drain_pins {format %s/core_clk [[$pin getInst] getNam
 # copies and plain registers are timed as separate groups. Sinks in the
 # western half of a channel join the strip, because a channel feed for
 # sinks spread along a whole bank left one 135 um leaf wire (68 ps of
-# slew at TT).
+# slew at TT). Sinks in the vertical channel, and in the gap between the
+# drain and the keep-out, get a feed of their own (vertical at each bank's
+# height), apart from the east feeds beside and below the drain: a feed
+# that held both sides clocked the channel's registers through wires round
+# the drain (r18: 171 ps of slew and a hold miss of 133.8 ps at FF on the
+# global route's parasitics).
+set drain_box [[$block findInst u_drain] getBBox]
+set drain_east  [um [$drain_box xMax]]
+set drain_south [um [$drain_box yMin]]
 set bank_rows {}
 foreach pin $bank_pins {
   set box [[$pin getInst] getBBox]
@@ -321,6 +329,8 @@ foreach iterm [$core_net getITerms] {
     set feed west$row
   } elseif {$x < $channel_w && [llength $gaps]} {
     set feed channel[nearest $y $gaps]
+  } elseif {$x < $drain_east && $y >= $drain_south} {
+    set feed vertical$row
   } else {
     set feed east$row
   }
@@ -391,13 +401,15 @@ if {[llength $west_feeds]} {
   }
 }
 
-# Channel and east feeds: one branch each to the centre of its sinks
-set local_net ""
+# Channel, vertical and east feeds: one branch each to the centre of its
+# sinks, each from a buffer of its own at the tap. One buffer for all of
+# them drove a 69 fF star up and down the channel and across the drain,
+# whose wire to the east feed took 93 ps at FF on the global route's
+# parasitics against the cells' 0.61 of their SS delay elsewhere, so that
+# the drain's outputs missed hold at the result registers by 56 ps (r19).
 dict for {feed sinks} $feed_sinks {
   if {[string match west* $feed]} continue
-  if {$local_net eq ""} {
-    set local_net [clock_buffer core_clk_local $trunk_master $channel_x $tap_y $trunk_net]
-  }
+  set local_net [clock_buffer core_clk_local_$feed $trunk_master $channel_x $tap_y $trunk_net]
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $sinks {
@@ -449,12 +461,14 @@ set drain_delays [pad_to $drain_heads [expr {$register_target - $drain_insertion
 
 # Each feed gets the builder's tree, and ring_clk its own tree. The builder
 # is run once for all of them, as a second run in one session stops in its
-# characterization (CTS-0065).
+# characterization (CTS-0065). Its obstruction handling is off: it read one
+# blockage here and moved the tree buffers of the vertical channel's feeds
+# to the die's east edge, beyond the drain, 50 um from their registers.
 set tree_nets [dict values [dict map {feed net} $feed_nets {$net getName}]]
 foreach name $root_nets {
   if {$name ne [$core_net getName]} { lappend tree_nets $name }
 }
-clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
+clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options -no_obstruction_aware
 detailed_placement
 set_propagated_clock [all_clocks]
 

@@ -55,6 +55,13 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# A level with a clock plan of its own may rebalance it on the routed
+# parasitics first (flow/LEVEL/eco.tcl), so that repair sees the clock that
+# the final database will have.
+if {[file exists flow/$design/eco.tcl]} {
+  source flow/$design/eco.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Slew on the scan enable tree
 # ----------------------------------------------------------------------------
@@ -268,9 +275,96 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst hold slack %.1f ps before setup repair, %.1f after" $hold_before $hold_after]
+# At a level with partitions, hold repair keeps 60 ps of setup slack: the
+# top's nets that repair touches cross the partitions' route strips and
+# channels, and their placement estimates here came out up to 56 ps
+# optimistic against the final extraction, where an HB4xp67 that hold
+# repair had put on a result register's setup path (123 ps at SS) left 21
+# of them under setup by up to 47.5 ps (r19).
+set partitions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { incr partitions }
+}
+set hold_options [expr {$partitions ? {-setup_margin 60} : {}}]
 if {$hold_after < 0} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-  repair_timing -hold -hold_margin 6 -skip_buffer_removal
+  repair_timing -hold -hold_margin 6 {*}$hold_options -skip_buffer_removal
+}
+
+# repair_timing -hold leaves an endpoint whose driver also feeds paths with
+# little setup slack (RSZ-0064): at the top, the result registers behind
+# res_ready, 12 ps under hold, whose register input has 88 ps of setup slack
+# and whose hold path's last gate input 186 ps (r19). Each endpoint still
+# under hold gets a delay cell in front of the cell input on its hold path
+# with the most setup slack (the one nearest the endpoint among equals),
+# one a round, where that slack covers the cell: HB1xp67 takes 12 to 16 ps
+# at FF and 22 to 34 ps at SS under one load. A delay cell in front of the
+# register input alone left 15 of them under hold, their setup slack spent
+# (r19).
+set hold_cell       HB1xp67_ASAP7_75t_R
+set hold_setup_room 40.0
+
+# The cell input on the worst hold path to an endpoint with the most setup
+# slack, or "" if none has room
+proc hold_delay_pin {endpoint} {
+  global hold_setup_room
+  set best ""
+  set best_slack $hold_setup_room
+  foreach path [find_timing_paths -path_delay min -to $endpoint] {
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [llength [get_ports -quiet [get_full_name $pin]]]} continue
+      if {[get_property $pin is_clock]} continue
+      set slack [get_property $pin slack_max]
+      if {$slack > $best_slack + 1.0} {
+        set best $pin
+        set best_slack $slack
+      }
+    }
+  }
+  return $best
+}
+
+proc hold_violators {} {
+  global reports stage
+  set file $reports/$stage.hold.rpt
+  report_checks -path_delay min -format end -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -digits 1 > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set hold_cells 0
+for {set round 1} {$round <= 4} {incr round} {
+  set targets [dict create]
+  set skipped 0
+  foreach name [hold_violators] {
+    set endpoint [get_pins -quiet $name]
+    set pin [expr {[llength $endpoint] ? [hold_delay_pin $endpoint] : ""}]
+    if {$pin eq ""} { incr skipped; continue }
+    dict set targets [get_full_name $pin] $pin
+  }
+  dict for {name pin} $targets {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer \
+      -net         [get_nets -of_objects $pin] \
+      -load_pins   $pin \
+      -buffer_cell $hold_cell \
+      -location    [list [expr {$x / double($scale)}] [expr {$y / double($scale)}]] \
+      -buffer_name hold_pin_delay \
+      -net_name    hold_pin_net
+  }
+  set added [dict size $targets]
+  puts "hold delay cells, round $round: $added added, $skipped endpoints without a pin of $hold_setup_room ps setup slack on their hold path"
+  incr hold_cells $added
+  if {!$added} break
 }
 
 # ----------------------------------------------------------------------------
@@ -384,6 +478,40 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   puts "wires removed on [llength $names] nets without access ([join $names {, }]), routing again"
+}
+
+# Violations that the router's own rounds leave, in the pin-dense rows
+# beside the top's port buffers and its hold buffers, get one more route:
+# the wires of every net that the report names are removed first. At the
+# top, 107 violations stood through 35 rounds in one attempt, and this
+# second route, tried outside the flow, cleared them; in the attempt that
+# was signed off it ended at 78 of 78 again (r19).
+proc drc_report_nets {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names $name
+  }
+  return [list [regexp -all {violation type:} $text] [lsort -unique $names]]
+}
+lassign [drc_report_nets $reports/$stage.drc.rpt] violations names
+if {$violations} {
+  set removed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "DRC report names net $name, which the block does not hold" }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "$violations routing violations left: wires removed on $removed of [llength $names] nets named, routing again"
+  detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # ----------------------------------------------------------------------------

@@ -29,11 +29,29 @@ estimate_parasitics -global_routing
 release_test_ports
 repair_design
 hold_test_ports
+# At a level with hardened partitions, buffers that repair_design sets on a
+# long wire may stand over a partition. They are made legal here, since the
+# legaliser inside hold repair moves a cell at most 27 um and stopped on one
+# such buffer (DPL-0036, r19).
+set partitions 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { incr partitions }
+}
+if {$partitions} {
+  legalize
+}
 
 allow_slvt
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 6 -skip_buffer_removal
+# Hold repair on the global route's parasitics updates the route after each
+# round. At the top, with 703 endpoints a few ps under hold, that ran for
+# over 40 minutes (r18) and then crashed in the router's pin access (r19),
+# so a level with partitions leaves hold to the ECO stage, which repairs it
+# on the extracted parasitics of the detailed route.
+if {!$partitions} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  repair_timing -hold -hold_margin 6 -skip_buffer_removal
+}
 
 # Cells moved or added by repair are legalized and their nets rerouted.
 global_route -start_incremental
