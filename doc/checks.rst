@@ -245,6 +245,13 @@ A session fails in each of the cases below.
 * A slack is below zero.
 * A port register lies outside the skew limit of section 2.3, or the clocks
   are ideal, so that the skew can't be judged.
+* A register clock pin has no clock arrival in the session. In the shift
+  mode ``scan_en`` holds every clock gate open, and OpenSTA passes no
+  rising edge through a gate whose enable is held at 1, so on the r19
+  levels 52,020 clock pins had none: the shift sessions fail, and their
+  paths through gated registers are not judged. On the r19 levels such
+  pins first stopped the session with a Tcl domain error in the skew
+  check, which failed the session without saying why; now it names them.
 
 The top's port budgets count from the mean clock arrival at the registers.
 In a flat session that mean covers the registers of all levels, whereas the

@@ -595,6 +595,26 @@ of up to 215 um clocked the SRAMs ahead of their registers at SS but 23 ps
 after them at FF, and hold repair then put a delay cell on every SRAM
 input (run r15).
 
+At the top, a trunk of repeaters runs up the vertical channel from the
+clock port to a tap level with the middle of the banks' clock pins. From
+the tap, equal branches reach the four banks' pins, one branch the
+drain's pin, and each feed of the top's own registers has a branch from a
+tap buffer of its own: the staging strip beside each bank, each channel
+between banks, the vertical channel and the gap above the drain at each
+bank's height, and the column beside and below the drain. Chains of delay
+buffers at each feed and at the drain's pin bring the registers to the
+arrival of the banks' registers (pin plus the bank's insertion delay from
+its timing view). A feed holds registers of one side of the drain only,
+and the tree builder builds the feeds' trees without its obstruction
+handling: a feed that spanned the drain, and the builder, which moved that
+feed's buffers across the drain, clocked the vertical channel's registers
+through wires round the drain, and hold on the global route's parasitics
+missed by 133.8 ps (runs r18, r19). The chains are set on placement
+estimates; routed, the feeds east of the partitions came out up to 56 ps
+later than the mean of the port registers at SS, so the ECO stage takes
+delay buffers back out on the routed parasitics until no feed's port
+registers stand more than 0.6 of a chain buffer after that mean (run r19).
+
 Cells that repair inserts between a channel register and its SRAM join the
 channel's placement region before each legalization. The legalizer
 otherwise moves them out of the channel.

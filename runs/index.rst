@@ -39,6 +39,10 @@ r16     drain       signed off           +6.7        0.0          +3.9    0     
 r17     top         global route failed  +8.2        0.0          -1.4    26,247    n/a    78,901, 80%
 r18     bank        sign-off run         +5.6        0.0          +5.6    365       0      7,524, 58%
 r18     top         global route         +0.6        0.0          -133.8  0         n/a    16,812 cells
+r19     top         sign-off run         -5.1        -25.8        met     0         78     17,344 cells
 ======  ==========  ===================  ==========  ===========  ======  ========  =====  ==================
 
-The records are ``r01_first_synthesis.rst`` to ``r18_route_strip.rst``.
+The records are ``r01_first_synthesis.rst`` to ``r19_top_full_pass.rst``.
+For r19 the DRC column gives the routing violations that the ECO stage's
+router left; the sign-off DRC, run on 200 of the die's 1,000 windows,
+passed.

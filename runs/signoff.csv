@@ -29,3 +29,19 @@ accb_drain,setup_slack_ns,0.006733
 accb_drain,synth_cells,29623
 accb_drain,timed_endpoints,24576
 accb_drain,wire_length_um,178880
+accb_top,bench_cycles,27621
+accb_top,bench_drain_cycles,544
+accb_top,bench_rows_per_kcycle,912
+accb_top,cell_area_um2,2917.02
+accb_top,core_area_um2,98590
+accb_top,die_area_um2,98724.1
+accb_top,excepted_endpoints,1308
+accb_top,exceptions,20
+accb_top,hold_slack_ns,0.001528
+accb_top,max_delays_ns,10.8888
+accb_top,period_ns,0.8888
+accb_top,power_mw,370.521
+accb_top,setup_slack_ns,-0.005052
+accb_top,synth_cells,11911
+accb_top,timed_endpoints,22772
+accb_top,wire_length_um,228568

@@ -254,15 +254,29 @@ if {$clocks ne "propagated"} {
     }
   }
 
+  # A register that the mode leaves without a clock arrival (an infinite
+  # one) fails the check and is left out of the mean. In the shift mode,
+  # where scan_en holds every clock gate open, OpenSTA passes no rising
+  # edge through the gates, and 52,020 register clock pins of the r19
+  # levels had none; they had stopped this check with a domain error.
   set arrival {}
+  set unclocked 0
   foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
       if {[get_property [get_cells -of_objects $pin] ref_name] in $inner_macros} continue
       set early [get_property $pin arrival_min_rise]
       set late  [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late] ||
+          abs($early) > 1e20 || abs($late) > 1e20} {
+        incr unclocked
+        continue
+      }
       dict set arrival $name [get_full_name $pin] [expr {($early + $late) / 2.0}]
     }
+  }
+  if {$unclocked} {
+    fail "$unclocked register clock pins have no clock arrival in this mode, so their paths and skew are not judged"
   }
 
   puts ""

@@ -26,18 +26,22 @@ utilization targets give: bank 178.956 x 95.31 um (17,056.3 um2), drain
 
 The drain is signed off: rebuilt from a clean build folder, its
 `signoff run` gives SIGNOFF PASS with the same figures as r16 (r18). The
-bank now keeps a route strip along its east edge for the top's drain
-buses; it routed and passed its ECO stage to no violation, and its first
-sign-off run met setup, hold and static IR drop (+1.6 ps, +5.6 ps, 0.81%
-against 1%) but failed on clock-pin slew (25 pins, worst 74.1 ps against
-60 ps at typical) and on the slew of one net (r18). The ECO stage now
-sizes up such drivers on the extracted parasitics; on its second run the
-bank's sign-off run is open only on clock-pin slew (21 pins, worst
-71.3 ps), which the tree stage must fix (r18). The top's global route
-reaches zero overflow for the first time (r18, 26,247 in r17), with the
-banks' route strips open to it and its cells kept out of the channels,
-but on its parasitics hold fails by up to 133.8 ps behind one leaf of the
-top's clock plan; it has no detailed route, GDS or sign-off run yet.
+bank keeps a route strip along its east edge for the top's drain buses;
+its sign-off run is open only on clock-pin slew (21 pins, worst 71.3 ps
+against 60 ps at typical), which the tree stage must fix (r18).
+
+The top goes to GDS for the first time (r19, commit 6802091): zero
+global route overflow, detailed route to zero violations, the ECO stage
+(which now rebalances the top's clock feeds on the routed parasitics),
+fill, final database and GDS. Its first complete sign-off run, in both
+modes, gives SIGNOFF FAIL, with 26 checks passed. Missed there: setup -5.1 ps on 10 result
+registers behind `res_ready` (functional mode, SS), one pin at 0.3499 ns
+against the 0.32 ns slew limit, and the check of the levels, open while
+the bank is. The ECO stage's router left 78 routing violations, which the
+sign-off DRC, run on 200 of the die's 1,000 windows, did not meet. Flat
+timing across the hierarchy misses setup by 16.8 ps on the same result
+registers and hold by 5.0 ps at a bank input register fed from the top
+(FF), and is listed as a miss (r19).
 
 Targets against measured results are given below. Each figure names the run
 in `runs/` that made it and the commit of its flow.
@@ -53,9 +57,14 @@ in `runs/` that made it and the commit of its flow.
 | Core clock, bank, routed (sign-off, all modes and corners) | setup and hold >= 0 | +5.6 ps setup, +5.6 ps hold (+1.6 ps and +5.6 ps in the first run) | r18, a7e6ed8 |
 | Clock-pin slew, bank (sign-off, typical) | <= 60 ps | 71.3 ps on 21 pins (miss; 74.1 ps on 25 before the ECO stage's sizing) | r18, a7e6ed8 |
 | Slew, bank (sign-off) | <= 0.32 ns | met (0.3377 ns on 3 pins of one net before the ECO stage's sizing) | r18, a7e6ed8 |
-| Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | +1.3 ps, hold +0.9 ps | r18, 3f2adb6 |
-| Top global route overflow | 0 | 0 after 38 of fifty rounds (26,247 in r17) | r18, 3f2adb6 |
-| Hold at FF, top, global route (estimate) | >= 0 | -133.8 ps on 841 endpoints (miss, open) | r18, 3f2adb6 |
+| Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | +2.0 ps, hold -12.2 ps at `res_data[38]` (repaired after routing) | r19, 6802091 |
+| Top global route overflow | 0 | 0 after 32 of fifty rounds (26,247 in r17) | r19, 6802091 |
+| Hold at FF, top, global route (estimate) | >= 0 | -26.7 ps, repaired in the ECO stage (-133.8 ps on 841 endpoints in r18) | r19, 6802091 |
+| Top routing violations | 0 | 0 after detailed route; 78 after the ECO stage (miss) | r19, 6802091 |
+| Core clock, top, routed (sign-off, all modes and corners) | setup and hold >= 0 | -5.1 ps setup on 10 result registers (miss), hold met | r19, 6802091 |
+| Port register skew, top (sign-off, every corner) | <= 44.4 ps from the mean | met (55.6 ps at SS before the ECO stage's rebalance) | r19, 6802091 |
+| Slew, top (sign-off) | <= 0.32 ns | 0.3499 ns on one pin (miss) | r19, 6802091 |
+| Flat timing across the levels (`make flat-timing`) | setup and hold >= 0 | -16.8 ps setup (SS), -5.0 ps hold (FF) (miss) | r19, 6802091 |
 | Sustained throughput | >= 900 rows per 1,000 cycles | 912, now checked by the bench | bench `+test=workload`, f381409 |
 | Drain time | <= 560 cycles | 544, now checked by the bench | bench `+test=workload`, f381409 |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% (reasoned exclusions) | sign-off runs r16, r18 |
@@ -63,10 +72,10 @@ in `runs/` that made it and the commit of its flow.
 | Bank utilization, placed | 52% +- 1 | 52% (58% routed) | r18, 9a0446f |
 | Drain utilization, placed | 58% +- 1 | 58.6% (64.3% routed) | r12, r16 |
 | Cells, all levels | about 121,000 | 191,700 synthesized (miss, see below) | r01, 4400acb |
-| Scan chains | <= 395 flops (bank), <= 400 | bank 29 x <= 385, drain 18 x <= 316, top 12 own x <= 379 (10 x <= 463 in r17, a miss) | chain stage logs (r18); scan shift through every chain of the bank's and the drain's r18 final netlists (`make scan-shift-accb_bank scan-shift-accb_drain`) |
+| Scan chains | <= 395 flops (bank), <= 400 | bank 29 x <= 385, drain 18 x <= 316, top 12 own x <= 379 (10 x <= 463 in r17, a miss) | chain stage logs (r18); scan shift through every chain of the bank's and the drain's r18 final netlists (`make scan-shift-accb_bank scan-shift-accb_drain`), and through all 146 chains of the top's r19 final netlist with the partitions' (`make scan-shift-accb_top`) |
 | SLVT share | <= 28% of cells | 0.1% bank at global route, drain 2.3% | r15, r12 |
 | Channels between partitions | <= 12 um | 10.152 um widest | `make check-layout-accb_top` on the placed top |
-| Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.31%; bank 0.82%; top not run | r16, r18 |
+| Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.31%; bank 0.82%; top 0.64% on VDD and 0.60% on VSS (static, each fed at its 24 pin shapes on M7) | r16, r18, r19 |
 | ECO: merge wait, throughput | <= 17 cycles, >= 900 | not started | open |
 
 The cell count is 58% above the estimate. The bank's remainder file, which
@@ -100,7 +109,15 @@ about five points after placement.
   route strip on M5 and M6 along its east edge, open to the top in its
   abstract, and the top keeps its cells out of the channels between banks
   and beside the drain's north end; zero overflow after 38 of fifty
-  rounds (r18). Its hold on the global route's parasitics is open.
+  rounds (r18); 32 rounds with the clock plan of r19.
+- The top to GDS (r19): clock feeds on one side of the drain each, each
+  from a tap buffer of its own; detailed route to zero violations; the
+  ECO stage's rebalance of the top's clock feeds on the routed parasitics
+  (port register skew met at every corner), hold repair after routing
+  with delay cells on the hold path's input with the most setup slack;
+  fill, final database, GDS, and a complete sign-off run in both modes.
+- The top's sign-off configuration: crossing entries in the netlist's
+  names (crossings passes).
 - The bank's setup, hold and static IR drop at sign-off (r18).
 - The top's own scan chains under 400 flops (twelve chains, r18).
 - RTL freeze and the outline figures (specification, section 10).
@@ -123,14 +140,18 @@ about five points after placement.
 
 ## Open
 
-- The top's detailed route, ECO stage, GDS and sign-off run, and with them
-  flat timing across the hierarchy and the top's scan shift. Its global
-  route reaches zero overflow (r18), but its repair after global route
-  met setup but found hold short by up to 133.8 ps on 841 endpoints,
-  captured behind the `east1` leaf of the top's clock plan, whose subtree
-  reaches 557 ps at FF on global route parasitics; its hold repair was
-  stopped after 40 minutes (r18). The leaf's registers must stay together
-  or its subtree be built per region before detailed routing.
+- The top's sign-off misses (r19): setup -5.1 ps on 10 result registers
+  behind `res_ready` at SS, which the ECO stage timed at +13.0 ps on the
+  placement estimates of the nets it touched; one pin over the slew limit
+  (`wire990/A`, 0.3499 ns), driven across the drain by a buffer that the
+  ECO stage's `repair_design` added; 78 routing violations that the ECO
+  stage's router left in pin-dense rows of the staging strip and below
+  the drain, which its second route did not clear; and the check of the
+  levels, open while the bank is. The next step is a second repair round
+  inside the ECO stage on its own extraction.
+- Flat timing across the levels (r19): setup -16.8 ps at the same result
+  registers (SS), hold -5.0 ps at a bank input register launched by the
+  top (FF).
 - The bank's clock-pin slew: 21 pins over 60 ps at typical, worst
   71.3 ps, on two leaf buffers whose registers stand on both sides of an
   SRAM channel (r18); the tree stage must keep each leaf on one side.
@@ -150,7 +171,7 @@ mutants of the top through `signoff run`, the bench of each partition, the
 bank's flow through global placement with its constraint and supply checks,
 `signoff run --early` on every level, and the floorplan and scan target check
 on the placed bank, together with that check's failure on a turned SRAM. A
-run of `.ci/run` on a clean clone of commit af74a34 passed in about 25
+run of `.ci/run` on a clean clone of commit 6802091 passed in about 23
 minutes (`ci: 7 passed, 0 failed`).
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
