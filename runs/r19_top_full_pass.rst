@@ -257,3 +257,22 @@ but for run times (its database differed in bytes). The bank's r18 ECO
 log shows its hold repair ending at +6.0 ps and its router at zero
 violations, so neither new step would have acted there; it was not run
 again.
+
+7 Tried after the sign-off run: wider ECO margins (not kept)
+============================================================
+
+The ECO stage ran once more on the same routed database with, at a level
+with partitions, setup repair to 25 ps instead of 5 ps and
+``repair_design`` to a 25% slew and capacitance margin instead of 10%.
+The rebalance and the delay cells came out as in attempt 3 (19 buffers;
+24, 27 and 18 cells); ``repair_design`` buffered 11 of 13 nets and setup
+repair resized 7 cells for 55 endpoints. The router left 112 violations,
+and the second route ended at 112 again. The final stage's extraction
+gave -2.9 ps setup on 2 result registers (TNS -5.5 ps, against -5.1 ps
+and -25.8 ps), no hold miss, and ``wire990/A`` at 0.378 ns against the
+0.32 ns limit (0.3499 ns in the signed-off run), from the flow's own
+report; its sign-off run was stopped before it ended. Slew and routing
+came out worse, so the change was not kept, and the signed-off database
+is attempt 3's. The slew miss needs the net across the drain to be
+buffered where it leaves the vertical channel, and the setup miss a
+repair round on the ECO stage's own extraction.

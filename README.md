@@ -147,8 +147,10 @@ about five points after placement.
   ECO stage's `repair_design` added; 78 routing violations that the ECO
   stage's router left in pin-dense rows of the staging strip and below
   the drain, which its second route did not clear; and the check of the
-  levels, open while the bank is. The next step is a second repair round
-  inside the ECO stage on its own extraction.
+  levels, open while the bank is. Wider ECO margins (25 ps, 25%) were
+  tried and not kept: -2.9 ps setup, but 0.378 ns on that pin and 112
+  routing violations (r19, section 7). The next step is a second repair
+  round inside the ECO stage on its own extraction.
 - Flat timing across the levels (r19): setup -16.8 ps at the same result
   registers (SS), hold -5.0 ps at a bank input register launched by the
   top (FF).
@@ -171,8 +173,9 @@ mutants of the top through `signoff run`, the bench of each partition, the
 bank's flow through global placement with its constraint and supply checks,
 `signoff run --early` on every level, and the floorplan and scan target check
 on the placed bank, together with that check's failure on a turned SRAM. A
-run of `.ci/run` on a clean clone of commit 6802091 passed in about 23
-minutes (`ci: 7 passed, 0 failed`).
+run of `.ci/run` on a clean clone passed on commit 6802091 (about 23
+minutes) and on e52622d (about 26 minutes), each with `ci: 7 passed, 0
+failed`.
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
 `make LEVEL-grt`, `make LEVEL-route`, `make LEVEL-eco` (repair on the
