@@ -250,13 +250,16 @@ repair at global route, hold repair keeping 60 ps of setup slack, the
 level's own ECO hook), or only where a stage leaves hold or routing
 violations (the delay cells, the second route). For the drain, the global
 route stage and the ECO stage were run again outside the build folder on
-its r18 inputs with the scripts of this landing, before the 60 ps setup
-margin and the second route were added: the ECO database was identical
+its r18 inputs with the scripts as they stood before the delay cells
+moved to the hold path's input, the 60 ps setup margin, the level's own
+ECO hook and the second route were added: the ECO database was identical
 byte for byte to r18's, and the global route stage's log was identical
 but for run times (its database differed in bytes). The bank's r18 ECO
 log shows its hold repair ending at +6.0 ps and its router at zero
 violations, so neither new step would have acted there; it was not run
-again.
+again. In the build folder the partitions' stage files were touched in
+stage order so that make takes them as current; a build from an empty
+folder runs them under the new scripts.
 
 7 Tried after the sign-off run: wider ECO margins (not kept)
 ============================================================

@@ -153,7 +153,9 @@ about five points after placement.
   round inside the ECO stage on its own extraction.
 - Flat timing across the levels (r19): setup -16.8 ps at the same result
   registers (SS), hold -5.0 ps at a bank input register launched by the
-  top (FF).
+  top (FF). Its shift-mode sessions fail because 52,020 register clock
+  pins have no clock arrival in OpenSTA there (clock gates held open by
+  `scan_en`), so gated registers are not judged flat in that mode.
 - The bank's clock-pin slew: 21 pins over 60 ps at typical, worst
   71.3 ps, on two leaf buffers whose registers stand on both sides of an
   SRAM channel (r18); the tree stage must keep each leaf on one side.
@@ -173,9 +175,10 @@ mutants of the top through `signoff run`, the bench of each partition, the
 bank's flow through global placement with its constraint and supply checks,
 `signoff run --early` on every level, and the floorplan and scan target check
 on the placed bank, together with that check's failure on a turned SRAM. A
-run of `.ci/run` on a clean clone passed on commit 6802091 (about 23
-minutes) and on e52622d (about 26 minutes), each with `ci: 7 passed, 0
-failed`.
+run of `.ci/run` on a clean clone passed on commits 6802091 (about 23
+minutes), e52622d (about 26 minutes) and f0ba6b8 (about 30 minutes),
+each with `ci: 7 passed, 0 failed`; the commit after f0ba6b8 changes
+only README.md and the r19 record.
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
 `make LEVEL-grt`, `make LEVEL-route`, `make LEVEL-eco` (repair on the
