@@ -245,13 +245,18 @@ A session fails in each of the cases below.
 * A slack is below zero.
 * A port register lies outside the skew limit of section 2.3, or the clocks
   are ideal, so that the skew can't be judged.
-* A register clock pin has no clock arrival in the session. In the shift
-  mode ``scan_en`` holds every clock gate open, and OpenSTA passes no
-  rising edge through a gate whose enable is held at 1, so on the r19
-  levels 52,020 clock pins had none: the shift sessions fail, and their
-  paths through gated registers are not judged. On the r19 levels such
-  pins first stopped the session with a Tcl domain error in the skew
-  check, which failed the session without saying why; now it names them.
+* A register clock pin has no clock arrival in the session.
+* The shift session finds no clock gate.
+
+In the shift mode ``scan_en`` holds every clock gate open, and OpenSTA
+passes no rising edge through a gate whose test enable is held at 1: on the
+r19 levels 52,020 register clock pins had no clock arrival and the shift
+sessions failed on them. A shift session therefore sets the gates' ``SE``
+pins to an unknown value (``set_logic_dc``), so that each gate passes the
+clock as an enabled gate does, while the scan flops' ``SE`` pins keep the
+mode's case. On the r19 levels the shift sessions then clocked all 54,405
+core-clock registers, and shift at FF missed hold at the same bank input
+register as func at FF (-5.0 ps).
 
 The top's port budgets count from the mean clock arrival at the registers.
 In a flat session that mean covers the registers of all levels, whereas the

@@ -181,6 +181,20 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# In the shift mode scan_en holds every clock gate open, and OpenSTA then
+# passes no rising edge through the gates: 52,020 register clock pins of
+# the r19 levels had no clock arrival. The gates' test enables are set to
+# an unknown value, so that each gate passes the clock as an enabled gate
+# does, while the scan flops' enables keep the mode's case.
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -quiet -filter "ref_name=~ICG*"]
+  if {![llength $gates]} {
+    fail "no clock gate found in the shift mode"
+  } else {
+    set_logic_dc [get_pins -of_objects $gates -filter "name==SE"]
+  }
+}
+
 # The top's constraints see no SRAM, so the SRAM's wider derate from the
 # bank's constraints is set again here.
 foreach master $inner_macros {
@@ -255,10 +269,7 @@ if {$clocks ne "propagated"} {
   }
 
   # A register that the mode leaves without a clock arrival (an infinite
-  # one) fails the check and is left out of the mean. In the shift mode,
-  # where scan_en holds every clock gate open, OpenSTA passes no rising
-  # edge through the gates, and 52,020 register clock pins of the r19
-  # levels had none; they had stopped this check with a domain error.
+  # one) fails the check and is left out of the mean.
   set arrival {}
   set unclocked 0
   foreach clock [all_clocks] {
