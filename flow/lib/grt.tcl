@@ -33,16 +33,20 @@ hold_test_ports
 # long wire may stand over a partition. They are made legal here, since the
 # legaliser inside hold repair moves a cell at most 27 um and stopped on one
 # such buffer (DPL-0036, r19).
-set partitions 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} { incr partitions }
-}
+# The bank's SRAMs are blocks too, so partitions are counted by the
+# level's hard_blocks.
+set partitions [llength $hard_blocks]
 if {$partitions} {
   legalize
 }
 
+# At a level with partitions, setup repair clones no gates. With clones,
+# the route update that follows each move crashed the top twice (signal
+# 11), once in the router's pin access and once in its dirty net list
+# (r20).
 allow_slvt
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+set setup_options [expr {$partitions ? {-skip_gate_cloning} : {}}]
+repair_timing -setup -repair_tns 100 -skip_buffer_removal {*}$setup_options
 # Hold repair on the global route's parasitics updates the route after each
 # round. At the top, with 703 endpoints a few ps under hold, that ran for
 # over 40 minutes (r18) and then crashed in the router's pin access (r19),
