@@ -58,6 +58,46 @@ proc join_region {gate pins} {
   }
 }
 
+# The first group of sinks stays on the driver, which moves to their
+# centre, and each other group gets a copy of the driver at its own centre.
+proc place_at_centre {inst pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $inst setPlacementStatus PLACED
+  join_region $inst $pins
+}
+
+proc split_driver {driver inputs output groups suffix} {
+  set block  [ord::get_db_block]
+  set master [$driver getMaster]
+  set driven [[$driver findITerm $output] getNet]
+  set index 0
+  set nets  {}
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $master "[$driver getName]_$suffix$index"]
+    foreach term $inputs {
+      [$clone findITerm $term] connect [[$driver findITerm $term] getNet]
+    }
+    set net [odb::dbNet_create $block "[$driven getName]_$suffix$index"]
+    [$clone findITerm $output] connect $net
+    lappend nets $net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+    }
+    place_at_centre $clone $group
+  }
+  place_at_centre $driver [lindex $groups 0]
+  return $nets
+}
+
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $gate_master]
 set gates  {}
@@ -68,55 +108,12 @@ foreach inst [$block getInsts] {
 set clones 0
 foreach gate $gates {
   $gate swapMaster $master
-  set gated [[$gate findITerm GCLK] getNet]
   set pins {}
-  foreach pin [$gated getITerms] {
+  foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$pin isInputSignal]} { lappend pins $pin }
   }
   set groups [split_pins $pins $gate_leaf [expr {$gate_span * [$block getDbUnitsPerMicron]}]]
-  set inputs {}
-  foreach term {CLK ENA SE} {
-    dict set inputs $term [[$gate findITerm $term] getNet]
-  }
-
-  # The first group stays on the original gate, the others get a clone
-  # placed at the centre of their registers.
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set name "[$gate getName]_leaf$index"
-    set clone [odb::dbInst_create $block $master $name]
-    dict for {term net} $inputs {
-      [$clone findITerm $term] connect $net
-    }
-    set net [odb::dbNet_create $block "[$gated getName]_leaf$index"]
-    [$clone findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach pin $group {
-      $pin disconnect
-      $pin connect $net
-      lassign [[$pin getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $clone setPlacementStatus PLACED
-    join_region $clone $group
-    incr clones
-  }
-
-  # The original gate moves to the centre of the registers it keeps.
-  set sum_x 0
-  set sum_y 0
-  foreach pin [lindex $groups 0] {
-    lassign [[$pin getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength [lindex $groups 0]]
-  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  join_region $gate [lindex $groups 0]
+  incr clones [llength [split_driver $gate {CLK ENA SE} GCLK $groups leaf]]
 }
 puts "clock gates: [llength $gates], clones added: $clones"
 legalize
@@ -169,6 +166,136 @@ if {[file exists flow/$design/clock.tcl]} {
 } else {
   clock_tree_synthesis -clk_nets $root_nets {*}$tree_options
 }
+
+# ----------------------------------------------------------------------------
+# Leaves split at SRAM channels
+# ----------------------------------------------------------------------------
+
+# The tree builder clusters sinks by distance alone, so that a leaf took
+# registers in two SRAM channels, or in a channel and beside the SRAM row,
+# and its wire ran round an SRAM: 21 register clock pins over 60 ps at
+# typical on two such leaves (r18). A leaf buffer's sinks are therefore
+# grouped by exclusive region, and every region past the largest gets a
+# copy of the buffer at its sinks' centre. A leaf buffer whose sinks all
+# stand in one region that the buffer is outside moves to their centre:
+# two such buffers beside the SRAM row drove their channels' registers
+# round an SRAM, at 93 and 116 ps of clock-pin slew at SS (r20).
+set split_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sides [dict create]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+      continue
+    }
+    set group [[$pin getInst] getGroup]
+    dict lappend sides [expr {$group eq "NULL" ? "" : [$group getName]}] $pin
+  }
+  if {$driver eq "" || ![dict size $sides]} continue
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  if {[dict size $sides] == 1} {
+    set side  [lindex [dict keys $sides] 0]
+    set group [$driver getGroup]
+    if {$side eq "" || ($group ne "NULL" && [$group getName] eq $side)} continue
+  }
+  set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} [dict values $sides]]
+  lappend split_leaves [list $driver $groups]
+}
+set leaf_copies 0
+foreach leaf $split_leaves {
+  lassign $leaf driver groups
+  foreach net [split_driver $driver A Y $groups side] {
+    $net setSigType CLOCK
+    incr leaf_copies
+  }
+}
+puts "clock leaves split or moved into their region: [llength $split_leaves], buffer copies added: $leaf_copies"
+
+# At the top, a leaf took one clock gate below the drain with three in the
+# column east of it, and its 95.7 fF of global route took 291 ps at FF to
+# the gate below, 232 ps of hold short on the drain's outputs (r20). A
+# leaf whose sinks' box overlaps a partition is therefore halved along its
+# longer side until no group's box does, and each group past the largest
+# gets a copy of the buffer. The clock plan's own fixed buffers stay.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hard_blocks} { lappend partition_boxes [$inst getBBox] }
+}
+
+proc overlaps_partition {pins boxes} {
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  foreach box $boxes {
+    if {[tcl::mathfunc::max {*}$xs] > [$box xMin] && [tcl::mathfunc::min {*}$xs] < [$box xMax] &&
+        [tcl::mathfunc::max {*}$ys] > [$box yMin] && [tcl::mathfunc::min {*}$ys] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc split_apart {pins boxes} {
+  if {[llength $pins] < 2 || ![overlaps_partition $pins $boxes]} { return [list $pins] }
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap pin $pins {list [lindex [[$pin getInst] getLocation] $axis] $pin}]]
+  set half [expr {[llength $keyed] / 2}]
+  set low  [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}]
+  set high [lmap item [lrange $keyed $half end] {lindex $item 1}]
+  return [concat [split_apart $low $boxes] [split_apart $high $boxes]]
+}
+
+# Halves that clear every partition together are joined again.
+proc merge_apart {groups boxes} {
+  set merged {}
+  foreach group $groups {
+    set joined 0
+    for {set index 0} {$index < [llength $merged]} {incr index} {
+      set union [concat [lindex $merged $index] $group]
+      if {![overlaps_partition $union $boxes]} {
+        lset merged $index $union
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} { lappend merged $group }
+  }
+  return $merged
+}
+
+set apart_leaves {}
+if {[llength $partition_boxes]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set pins {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } else {
+        lappend pins $pin
+      }
+    }
+    if {$driver eq "" || [$driver isFixed] || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set groups [merge_apart [split_apart $pins $partition_boxes] $partition_boxes]
+    if {[llength $groups] < 2} continue
+    lappend apart_leaves [list $driver [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]]
+  }
+}
+set apart_copies 0
+foreach leaf $apart_leaves {
+  lassign $leaf driver groups
+  foreach net [split_driver $driver A Y $groups apart] {
+    $net setSigType CLOCK
+    incr apart_copies
+  }
+}
+puts "clock leaves across a partition: [llength $apart_leaves], buffer copies added: $apart_copies"
 
 # SRAM clock spine: a BUFx24 by the clock port, a BUFx24 under the middle
 # of the SRAM row, a BUFx12f at the mouth of each channel and a BUFx12f
