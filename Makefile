@@ -118,6 +118,16 @@ build/%/5_3_eco.odb: build/%/5_2_route.odb build/%/5_2_route.spef flow/lib/eco.t
 # The top rebalances its own clock plan in the ECO stage.
 build/accb_top/5_3_eco.odb: flow/accb_top/eco.tcl
 
+# A second round on the first round's extraction (ECO_TWICE in
+# mk/final.mk)
+build/%/5_3_eco.spef: build/%/5_3_eco.odb flow/lib/extract.tcl
+	$(call run_openroad,$*,extract,5_3_extract)
+
+build/%/5_4_eco.odb: build/%/5_3_eco.odb build/%/5_3_eco.spef flow/lib/eco.tcl
+	$(call run_openroad,$*,eco,5_4_eco)
+
+build/accb_top/5_4_eco.odb: flow/accb_top/eco.tcl
+
 
 # ----------------------------------------------------------------------------
 # Named targets
@@ -138,7 +148,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/3_place.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/4_2_repair.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-grt: build/$(level)/5_1_grt.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/5_2_route.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-eco: build/$(level)/5_3_eco.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-eco: build/$(level)/$(call eco_last,$(level)).odb))
 
 # Constraints and taps of each placed level, judged by the sign-off command
 define early_rule

@@ -578,6 +578,21 @@ the gates only coarsely, which left 100 to 200 ps between register groups
 in the first tree of each partition (run r06). A copy's registers lie
 within 20 um (half perimeter), which keeps its clock pins' slew low.
 
+The tree builder clusters sinks by distance alone, so that a leaf buffer of
+the bank took registers from two SRAM channels, or from a channel and the
+strip beside the SRAM row, and its wire ran round an SRAM: 21 register
+clock pins stood over the 60 ps limit at typical on two such leaves (run
+r18). After the tree is built, a leaf buffer's sinks are therefore grouped
+by the channel region that holds them, and every group past the largest
+gets a copy of the buffer, driven from the same net, at its sinks' centre
+and inside their region. A leaf buffer outside the one region that holds
+all its sinks moves to their centre: two such buffers beside the SRAM row
+gave 93 and 116 ps at SS on a trial route (run r20). At the top, a leaf
+whose sinks' box overlaps a partition is halved along its longer side
+until no group's box does: one leaf took a clock gate below the drain
+with three in the column east of it, and its global route took 291 ps at
+FF to the gate below (run r20).
+
 The SRAMs' clock pins stay off the tree builder's trees. Each pin loads
 25 fF and needs 50 ps of hold at every corner, and on the builder's macro
 tree the SRAMs were clocked last, up to 519 ps after the edge against 296 ps
@@ -613,7 +628,22 @@ missed by 133.8 ps (runs r18, r19). The chains are set on placement
 estimates; routed, the feeds east of the partitions came out up to 56 ps
 later than the mean of the port registers at SS, so the ECO stage takes
 delay buffers back out on the routed parasitics until no feed's port
-registers stand more than 0.6 of a chain buffer after that mean (run r19).
+registers stand more than half the 44.4 ps port skew limit after that
+mean. A bar of 0.6 of a chain buffer (about 10 ps) left the result
+registers so early that the ``res_ready`` paths into them missed setup
+(run r20).
+
+The ECO stage times the nets that it adds or changes on placement
+estimates. At the top these came out up to 56 ps optimistic on nets
+across the partitions, and the first sign-off run missed setup by 5.1 ps
+on paths that the stage had timed at +13.0 ps (run r19). The stage also
+took its port budgets before it read the extraction, which made its
+setup at the bank's inputs 3.8 ps better than the final stage's (run
+r20); it now reads the constraints again over the extracted wires. The
+bank's and the top's ECO stages run twice, the second time on the first
+round's own extraction. In the second round setup repair only sizes
+cells and swaps their threshold voltage, and hold is mended only by the
+smallest delay cell where the path has setup slack for it.
 
 Cells that repair inserts between a channel register and its SRAM join the
 channel's placement region before each legalization. The legalizer
@@ -672,6 +702,13 @@ Of the 888.8 ps period less 27 ps uncertainty, the partition side of an input
 gets 40% and the outside 60%, and an output the reverse, so that the longer
 share covers the top-level wire. Each boundary also carries a 20 ps minimum
 delay budget for hold.
+
+A partition's timing view carries no derate on the partition's own clock
+and data paths. Timed flat, hold at ``u_bank1/in_row[0]`` was 11.5 ps worse
+than on the bank's view (-5.0 ps against +6.5 ps at FF, run r19), which is
+about 5% of the bank's 176 ps clock latency and 47 ps input path there.
+After routing, the top therefore repairs hold at partition input pins to
+12 ps of slack, and elsewhere to zero.
 
 9 ECO provisions
 ================

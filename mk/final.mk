@@ -6,8 +6,14 @@
 # Fill and final database
 # ----------------------------------------------------------------------------
 
-build/%/6_1_fill.odb: build/%/5_3_eco.odb flow/lib/fill.tcl
-	$(call run_openroad,$*,fill,6_1_fill)
+# The ECO stage times the nets that it touches on placement estimates,
+# which came out optimistic at the top (r19) and in the bank (r20). These
+# levels run it a second time on the first round's extraction.
+ECO_TWICE = accb_bank accb_top
+eco_last  = $(if $(filter $(1),$(ECO_TWICE)),5_4_eco,5_3_eco)
+
+build/%/6_1_fill.odb: build/%/$$(call eco_last,$$*).odb flow/lib/fill.tcl
+	ECO_LAST=$(call eco_last,$*) $(call run_openroad,$*,fill,6_1_fill)
 
 FINAL_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_ss.spef 6_final_ff.spef
 

@@ -3,7 +3,12 @@
 # ============================================================================
 
 source flow/lib/common.tcl
-load_stage 5_2_route {SS FF}
+
+# The first round repairs the routed database. A level in ECO_TWICE
+# (mk/final.mk) repairs the first round's result again, on that result's
+# extraction.
+set eco_source [dict get {5_3_eco 5_2_route 5_4_eco 5_3_eco} $stage]
+load_stage $eco_source {SS FF}
 
 set block [ord::get_db_block]
 
@@ -16,7 +21,18 @@ set block [ord::get_db_block]
 # extraction, read per corner over the estimates as the final stage does.
 estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $build/$eco_source.spef
+}
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes when it is read. Read at load time, before the extraction, it
+# left the stage's setup at the bank's inputs 3.8 ps better than the final
+# stage and sign-off time it (r20), so it is read again over the extracted
+# wires, and the extraction after it, as in the final stage.
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/$eco_source.spef
 }
 
 puts "before repair"
@@ -24,6 +40,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/$stage.before.rpt
+
+proc read_text {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
 
 # ----------------------------------------------------------------------------
 # Netlist before repair
@@ -193,11 +216,8 @@ proc slew_violators {} {
   global reports stage
   set file $reports/$stage.slew.rpt
   report_check_types -max_slew -violators -digits 3 > $file
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
   set pins {}
-  foreach line [split $text "\n"] {
+  foreach line [split [read_text $file] "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
       lappend pins $pin
     }
@@ -270,8 +290,19 @@ size_up_drivers "slew on extracted nets" slew_violators
 
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
+# Gate cloning during the route update crashed the top's global route
+# stage (r20), so a level with partitions repairs without it here too. A
+# second round only sizes cells and swaps their threshold voltage: in a
+# trial at the top, the buffers that it had added on the res_ready tree
+# were timed at +5.8 ps on their estimates and came out at -10.4 ps
+# extracted (r20).
 allow_slvt
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+set partitions [llength $hard_blocks]
+set setup_options [expr {$partitions ? {-skip_gate_cloning} : {}}]
+if {$eco_source ne "5_2_route"} {
+  lappend setup_options -skip_buffering
+}
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal {*}$setup_options
 
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst hold slack %.1f ps before setup repair, %.1f after" $hold_before $hold_after]
@@ -281,12 +312,11 @@ puts [format "worst hold slack %.1f ps before setup repair, %.1f after" $hold_be
 # optimistic against the final extraction, where an HB4xp67 that hold
 # repair had put on a result register's setup path (123 ps at SS) left 21
 # of them under setup by up to 47.5 ps (r19).
-set partitions 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { incr partitions }
-}
 set hold_options [expr {$partitions ? {-setup_margin 60} : {}}]
-if {$hold_after < 0} {
+# A second round leaves hold to the delay cells below: in the bank, hold
+# repair there put an HB4xp67 (122.6 ps at SS) on an input path for a
+# 1.6 ps miss and left that path 22.2 ps under setup (r20).
+if {$hold_after < 0 && $eco_source eq "5_2_route"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
   repair_timing -hold -hold_margin 6 {*}$hold_options -skip_buffer_removal
 }
@@ -325,16 +355,22 @@ proc hold_delay_pin {endpoint} {
   return $best
 }
 
+# A partition's input pin keeps partition_hold_margin of hold slack. The
+# partition's timing view carries no derate on the partition's own clock
+# and data paths, so that flat timing read hold at u_bank1/in_row[0] 11.5 ps
+# worse than the top did on the view (-5.0 ps against +6.5 ps at FF, r19),
+# about 5% of the bank's 176 ps clock latency and 47 ps data path there.
+set partition_hold_margin 12.0
+
 proc hold_violators {} {
-  global reports stage
+  global reports stage partitions partition_hold_margin hard_blocks
+  set margin [expr {$partitions ? $partition_hold_margin : 0.0}]
   set file $reports/$stage.hold.rpt
-  report_checks -path_delay min -format end -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -digits 1 > $file
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
+  report_checks -path_delay min -format end -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 -digits 1 > $file
   set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+  foreach line [split [read_text $file] "\n"] {
+    if {![regexp {^(\S+) \((\S+)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin cell slack]} continue
+    if {$slack < 0.0 || $cell in $hard_blocks} {
       lappend pins $pin
     }
   }
@@ -366,6 +402,7 @@ for {set round 1} {$round <= 4} {incr round} {
   incr hold_cells $added
   if {!$added} break
 }
+puts "hold delay cells: $hold_cells"
 
 # ----------------------------------------------------------------------------
 # Legalisation of new and resized cells
@@ -487,9 +524,7 @@ for {set attempt 1} {1} {incr attempt} {
 # second route, tried outside the flow, cleared them; in the attempt that
 # was signed off it ended at 78 of 78 again (r19).
 proc drc_report_nets {file} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
+  set text [read_text $file]
   set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     lappend names $name

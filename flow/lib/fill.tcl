@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
-load_stage 5_3_eco
+load_stage [expr {[info exists ::env(ECO_LAST)] ? $::env(ECO_LAST) : "5_3_eco"}]
 
 # Plain fillers only. Decap cells carry their own M1, and placed next to
 # routed pins they can break spacing to the wires, so they are left out.
