@@ -251,7 +251,12 @@ bank 1 by wires across the bank, where the top has no routing layer.
 
 Every top pin that feeds a partition pin is placed at the height of that
 pin: ``arr_sum[256b+i]`` beside ``in_sum[i]`` of ``u_bank<b>``, and
-``res_data[i]`` beside ``out_data[i]`` of ``u_drain``. The row fields and
+``res_data[i]`` beside ``out_data[i]`` of ``u_drain``. ``res_valid``
+sits beside ``out_valid``, at the foot of the result column, and
+``res_ready`` in the gap between result pins nearest the column's middle,
+since it selects the next state of all 128 result registers in that
+170 um column. From the column's foot it ran through three buffers in
+series and missed setup by 5.1 ps at SS (run r19). The row fields and
 ``arr_ready`` sit in the channel between banks 1 and 2. Exponents enter on
 the north edge above the vertical channel. Clocks, resets, the ring and the
 scan pins are on the south edge east of the banks (58.4 um, 1,216 M5

@@ -8,11 +8,17 @@
 # the feeds east of the partitions came out late: at SS the result and
 # exponent port registers stood 50 to 56 ps after the mean of the port
 # registers, against 44.4 ps allowed (5% of the period), while the west
-# feeds' input registers stood 13 ps before it (r19 sign-off run). Each
-# delay chain whose port registers are late by more than 0.6 of a chain
-# buffer loses its last buffer, one a round, until none is.
+# feeds' input registers stood 13 ps before it (r19 sign-off run). A
+# delay chain loses its last buffer, one a round, while its latest port
+# register stands more than rebalance_late after the mean of all port
+# registers, which keeps 9.4 ps of the 44.4 ps limit for the final
+# extraction. With the chains' mean held within 0.6 of a chain buffer
+# (about 10 ps) of it, the result registers were clocked so early that
+# the res_ready paths into them missed setup by 9.9 ps at SS in a trial
+# (r20).
 
 set rebalance_rounds 6
+set rebalance_late   35.0
 
 # Register instances on the clock network below a net, through buffers,
 # inverters and clock gates
@@ -118,10 +124,12 @@ for {set round 1} {$round <= $rebalance_rounds} {incr round} {
     if {![llength $last_sta]} continue
     set step [expr {[get_property [get_pins -of_objects $last_sta -filter "direction==output"] arrival_max_rise] - \
                     [get_property [get_pins -of_objects $last_sta -filter "direction==input"] arrival_max_rise]}]
-    set mean [expr {[tcl::mathop::+ {*}[lmap name $registers {clock_arrival $name}]] / [llength $registers]}]
-    if {$mean - $target <= 0.6 * $step} continue
-    puts [format "rebalance round %d: %s, %d port registers %.1f ps after the mean, one of %d delay buffers (%.1f ps) out" \
-      $round $head [llength $registers] [expr {$mean - $target}] [llength $indices] $step]
+    set arrivals [lmap name $registers {clock_arrival $name}]
+    set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+    if {$latest - $target <= $rebalance_late} continue
+    puts [format "rebalance round %d: %s, %d port registers %.1f ps (mean) and %.1f ps (latest) after the mean, one of %d delay buffers (%.1f ps) out" \
+      $round $head [llength $registers] [expr {$mean - $target}] [expr {$latest - $target}] [llength $indices] $step]
     set input [$head_inst findITerm A]
     set upstream [[$last findITerm A] getNet]
     set out [[$last findITerm Y] getNet]
@@ -138,11 +146,17 @@ for {set round 1} {$round <= $rebalance_rounds} {incr round} {
 puts "rebalance: $removed_delays delay buffers taken out of the top's clock feeds"
 
 # The edits above bypass the parasitics estimator, which then refuses the
-# next buffer insertion (EST-0104), so estimates and the routed parasitics
-# are set up again as at the stage's start.
+# next buffer insertion (EST-0104), so estimates, the routed parasitics and
+# the SDC's port budgets over the new clock arrivals are set up again as at
+# the stage's start.
 if {$removed_delays} {
   estimate_parasitics -placement
   foreach corner {ss ff} {
-    read_spef -corner $corner $build/5_2_route.spef
+    read_spef -corner $corner $build/$eco_source.spef
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/$eco_source.spef
   }
 }

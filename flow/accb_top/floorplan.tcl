@@ -234,14 +234,34 @@ proc place_block_pins {} {
   place_pins_along $names west $pin_layer_hor [expr {$y - 5.0}] $y
 
   # Results, each beside the drain's output pin
+  set heights {}
   foreach name [port_names res_data*] {
     regexp {\[(\d+)\]} $name -> bit
     set y [pin_height u_drain "out_data\[$bit\]"]
     place_pin -pin_name $name -layer $pin_layer_hor -location [list $die_width $y] \
       -pin_size [list $depth $width] -force_to_die_boundary -placed_status
+    lappend heights $y
   }
   set y [pin_height u_drain out_valid]
-  place_pins_along {res_valid res_ready} east $pin_layer_hor [expr {$y - 1.0}] [expr {$y - 0.2}]
+  place_pins_along {res_valid} east $pin_layer_hor [expr {$y - 1.0}] [expr {$y - 0.2}]
+
+  # res_ready selects the next state of all 128 result registers, which
+  # stand in a column 170 um tall beside the drain. From a pin at the
+  # column's foot it crossed the column through three buffers and missed
+  # setup by 5.1 ps at SS (r19), so it enters in the gap between result
+  # pins nearest the column's middle.
+  set heights [lsort -real $heights]
+  set middle  [expr {([lindex $heights 0] + [lindex $heights end]) / 2.0}]
+  set gap     {}
+  foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
+    if {$high - $low < 1.0} continue
+    set centre [expr {($low + $high) / 2.0}]
+    if {$gap eq "" || abs($centre - $middle) < abs([lindex $gap 2] - $middle)} {
+      set gap [list $low $high $centre]
+    }
+  }
+  lassign $gap low high
+  place_pins_along {res_ready} east $pin_layer_hor [expr {$low + 0.3}] [expr {$high - 0.3}]
 
   # Exponents above the vertical channel, west of the keep-out
   set west [expr {[east_column] - $vertical_channel}]
