@@ -40,9 +40,12 @@ r17     top         global route failed  +8.2        0.0          -1.4    26,247
 r18     bank        sign-off run         +5.6        0.0          +5.6    365       0      7,524, 58%
 r18     top         global route         +0.6        0.0          -133.8  0         n/a    16,812 cells
 r19     top         sign-off run         -5.1        -25.8        met     0         78     17,344 cells
+r20     bank        sign-off run         -6.5        -6.5         +1.2    383       0      9,865, 58%
+r20     top         final stage          +6.0        0.0          +5.2    0         2      78,954, 80%
 ======  ==========  ===================  ==========  ===========  ======  ========  =====  ==================
 
-The records are ``r01_first_synthesis.rst`` to ``r19_top_full_pass.rst``.
+The records are ``r01_first_synthesis.rst`` to
+``r20_clock_leaves_eco_rounds.rst``.
 For r19 the DRC column gives the routing violations that the ECO stage's
 router left; the sign-off DRC, run on 200 of the die's 1,000 windows,
 passed.

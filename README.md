@@ -9,9 +9,9 @@ SS, 0.63 V, 100 C, as three hardened levels: the top (`accb_top`), a bank
 partition placed four times (`accb_bank`, eight 128 x 64 SRAMs each) and a
 drain partition (`accb_drain`).
 
-![Final bank partition](runs/pictures/r18_bank_final.png)
+![Final bank partition](runs/pictures/r20_bank_final.png)
 
-The picture shows the bank's final database (run r18): eight SRAMs in one
+The picture shows the bank's final database (run r20): eight SRAMs in one
 row along the north edge, as facing pairs around their input-register
 channels, the lanes, the input band and the drain read mux in the band
 below them, and along the east edge the 12 um route strip that the bank
@@ -25,23 +25,25 @@ utilization targets give: bank 178.956 x 95.31 um (17,056.3 um2), drain
 45.306 x 167.94 um (7,608.7 um2), die 248.4 x 397.44 um (98,724.9 um2).
 
 The drain is signed off: rebuilt from a clean build folder, its
-`signoff run` gives SIGNOFF PASS with the same figures as r16 (r18). The
-bank keeps a route strip along its east edge for the top's drain buses;
-its sign-off run is open only on clock-pin slew (21 pins, worst 71.3 ps
-against 60 ps at typical), which the tree stage must fix (r18).
+`signoff run` gives SIGNOFF PASS with the same figures as r16 (r18).
 
-The top goes to GDS for the first time (r19, commit 6802091): zero
-global route overflow, detailed route to zero violations, the ECO stage
-(which now rebalances the top's clock feeds on the routed parasitics),
-fill, final database and GDS. Its first complete sign-off run, in both
-modes, gives SIGNOFF FAIL, with 26 checks passed. Missed there: setup -5.1 ps on 10 result
-registers behind `res_ready` (functional mode, SS), one pin at 0.3499 ns
-against the 0.32 ns slew limit, and the check of the levels, open while
-the bank is. The ECO stage's router left 78 routing violations, which the
-sign-off DRC, run on 200 of the die's 1,000 windows, did not meet. Flat
-timing across the hierarchy misses setup by 16.8 ps on the same result
-registers and hold by 5.0 ps at a bank input register fed from the top
-(FF), and is listed as a miss (r19).
+The bank was rebuilt from its tree stage in r20 (commits 1a578cc to
+8739cae). Its leaf buffers now stay on one side of each SRAM, and its
+sign-off run meets the clock-pin slew limit that r18 missed. It misses
+setup by 6.5 ps on one input path and the slew limit by 5 ps (0.325 ns on
+3 pins at SS), so it is not signed off (r20).
+
+The top was taken to GDS in r19 and rebuilt from its tree stage in r20
+with two ECO rounds. Its r19 sign-off run gave SIGNOFF FAIL with 26
+checks passed (setup -5.1 ps behind `res_ready`, one pin at 0.3499 ns
+against 0.32 ns, levels open). On the r20 top the sign-off command ran
+its timing checks alone (slack, clocks, electrical, parasitics), which
+is no sign-off: setup +5.8 ps, hold +5.2 ps, port register skew 29.7 ps
+against 44.4 ps, but slew over 0.32 ns on 4 pins (worst 0.4094 ns). The
+ECO stage's router left 2 routing violations (78 in r19). Flat timing across the
+hierarchy was last run on the r19 levels: setup -16.8 ps (SS), hold
+-5.0 ps at a bank input register fed from the top (FF); its shift
+sessions now clock every register (r20).
 
 Targets against measured results are given below. Each figure names the run
 in `runs/` that made it and the commit of its flow.
@@ -52,18 +54,18 @@ in `runs/` that made it and the commit of its flow.
 | Drain routing violations, DRC, LVS | 0 | 0, 0, LVS passes | r16, f381409 |
 | Drain slew | <= 0.32 ns | 0.2835 ns (0.3935 ns in r12) | r16, f381409 |
 | Core clock at SS, bank, placed | WNS >= 0 (milestone -44 ps) | +5.8 ps | r15, f381409 |
-| Core clock at SS, bank, global route (estimate) | WNS >= 0 | -6.8 ps, hold +6.0 ps, with the route strip | r18, 9a0446f |
-| Bank global route overflow | 0 | 365 after five rounds with the route strip (22 in r15), cleared by the detailed router | r18, 9a0446f |
-| Core clock, bank, routed (sign-off, all modes and corners) | setup and hold >= 0 | +5.6 ps setup, +5.6 ps hold (+1.6 ps and +5.6 ps in the first run) | r18, a7e6ed8 |
-| Clock-pin slew, bank (sign-off, typical) | <= 60 ps | 71.3 ps on 21 pins (miss; 74.1 ps on 25 before the ECO stage's sizing) | r18, a7e6ed8 |
-| Slew, bank (sign-off) | <= 0.32 ns | met (0.3377 ns on 3 pins of one net before the ECO stage's sizing) | r18, a7e6ed8 |
-| Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | +2.0 ps, hold -12.2 ps at `res_data[38]` (repaired after routing) | r19, 6802091 |
-| Top global route overflow | 0 | 0 after 32 of fifty rounds (26,247 in r17) | r19, 6802091 |
-| Hold at FF, top, global route (estimate) | >= 0 | -26.7 ps, repaired in the ECO stage (-133.8 ps on 841 endpoints in r18) | r19, 6802091 |
-| Top routing violations | 0 | 0 after detailed route; 78 after the ECO stage (miss) | r19, 6802091 |
-| Core clock, top, routed (sign-off, all modes and corners) | setup and hold >= 0 | -5.1 ps setup on 10 result registers (miss), hold met | r19, 6802091 |
-| Port register skew, top (sign-off, every corner) | <= 44.4 ps from the mean | met (55.6 ps at SS before the ECO stage's rebalance) | r19, 6802091 |
-| Slew, top (sign-off) | <= 0.32 ns | 0.3499 ns on one pin (miss) | r19, 6802091 |
+| Core clock at SS, bank, global route (estimate) | WNS >= 0 | -10.4 ps, hold +1.1 ps (-6.8 ps and +6.0 ps in r18) | r20, ac0c2f7 |
+| Bank global route overflow | 0 | 383 after five rounds (365 in r18), cleared by the detailed router | r20, ac0c2f7 |
+| Core clock, bank, routed (sign-off, all modes and corners) | setup and hold >= 0 | -6.5 ps setup on one input path (miss), hold met (r18: +5.6 ps and +5.6 ps) | r20, 8739cae |
+| Clock-pin slew, bank (sign-off, typical) | <= 60 ps | met (71.3 ps on 21 pins in r18) | r20, 8739cae |
+| Slew, bank (sign-off) | <= 0.32 ns | 0.325 ns on 3 pins at SS, 0.3219 ns on 10 at FF (miss; met in r18) | r20, 8739cae |
+| Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | -14.0 ps at `u_bank0/fold_class[0]`, hold +5.9 ps (repaired after routing) | r20, 8739cae |
+| Top global route overflow | 0 | 0 after 35 of fifty rounds (26,247 in r17) | r20, 8739cae |
+| Hold at FF, top, global route (estimate) | >= 0 | -14.7 ps, repaired in the ECO stage (-26.7 ps in r19, -133.8 ps in r18) | r20, 8739cae |
+| Top routing violations | 0 | 1 after detailed route, 2 after the ECO stage (miss; 78 in r19) | r20, 8739cae |
+| Core clock, top, routed (sign-off timing checks, all modes and corners) | setup and hold >= 0 | +5.8 ps setup, +5.2 ps hold (r19: -5.1 ps setup on 10 result registers) | r20, 8739cae |
+| Port register skew, top (sign-off, every corner) | <= 44.4 ps from the mean | 29.7 ps at SS (r19: 18.6 ps, 55.6 ps before its rebalance) | r20, 8739cae |
+| Slew, top (sign-off timing checks) | <= 0.32 ns | 0.4094 ns on 4 pins (miss; 0.3499 ns on one pin in r19) | r20, 8739cae |
 | Flat timing across the levels (`make flat-timing`) | setup and hold >= 0 | -16.8 ps setup (SS), -5.0 ps hold (FF) (miss) | r19, 6802091 |
 | Sustained throughput | >= 900 rows per 1,000 cycles | 912, now checked by the bench | bench `+test=workload`, f381409 |
 | Drain time | <= 560 cycles | 544, now checked by the bench | bench `+test=workload`, f381409 |
@@ -133,6 +135,9 @@ about five points after placement.
 - Power straps clear of the partitions' edge pins (r12), in every SRAM
   channel and over the SRAMs (r15).
 - Every top port registered next to its pin (r13).
+- The bank's clock-pin slew (r20): each leaf buffer on one side of an
+  SRAM, sign-off met at typical (71.3 ps on 21 pins in r18).
+- The ECO stage's port budgets, read again over the extraction (r20).
 - Own checks, each seen to fail on a bad input (`doc/checks.rst`): scan
   shift through every chain of every level, four-state simulation in
   Icarus, layout checks (utilization on the placed partition, SLVT share,
@@ -140,25 +145,24 @@ about five points after placement.
 
 ## Open
 
-- The top's sign-off misses (r19): setup -5.1 ps on 10 result registers
-  behind `res_ready` at SS, which the ECO stage timed at +13.0 ps on the
-  placement estimates of the nets it touched; one pin over the slew limit
-  (`wire990/A`, 0.3499 ns), driven across the drain by a buffer that the
-  ECO stage's `repair_design` added; 78 routing violations that the ECO
-  stage's router left in pin-dense rows of the staging strip and below
-  the drain, which its second route did not clear; and the check of the
-  levels, open while the bank is. Wider ECO margins (25 ps, 25%) were
-  tried and not kept: -2.9 ps setup, but 0.378 ns on that pin and 112
-  routing violations (r19, section 7). The next step is a second repair
-  round inside the ECO stage on its own extraction.
-- Flat timing across the levels (r19): setup -16.8 ps at the same result
-  registers (SS), hold -5.0 ps at a bank input register launched by the
-  top (FF). Its shift-mode sessions fail because 52,020 register clock
-  pins have no clock arrival in OpenSTA there (clock gates held open by
-  `scan_en`), so gated registers are not judged flat in that mode.
-- The bank's clock-pin slew: 21 pins over 60 ps at typical, worst
-  71.3 ps, on two leaf buffers whose registers stand on both sides of an
-  SRAM channel (r18); the tree stage must keep each leaf on one side.
+- The bank's sign-off misses (r20): setup -6.5 ps on one input path
+  (`in_sum[222]` through a hold buffer and a BUFx2 driving 23 fF), which
+  the ECO stage's second round timed at +5.3 ps on the estimates of the
+  nets that it touched, and slew 0.325 ns on 3 pins at SS and 0.3219 ns
+  on 10 at FF. The ECO stage still times every net that it touches by
+  placement estimates, which came out 5 to 15 ps optimistic at both
+  levels in r20.
+- The top (r20): rebuilt with two ECO rounds; only the timing checks
+  of the sign-off command ran on it. Setup and hold are met (+5.8 ps,
+  +5.2 ps), slew misses on 4 pins (`wire990/A` 0.4094 ns on the net
+  across the drain, `place1525/A` 0.3951 ns on the `res_ready` tree),
+  and 2 routing violations remain. The whole sign-off run, scan shift
+  and flat timing are still to be run on the r20 levels. The check of
+  the levels stays open while the bank is.
+- Flat timing across the levels (r19 levels): setup -16.8 ps at the
+  result registers (SS), hold -5.0 ps at a bank input register launched
+  by the top (FF, both modes). The top's ECO stage now keeps 12 ps of
+  hold at partition inputs for it; not yet run on the r20 levels.
 - The cell count: 191,700 synthesized cells against about 121,000 (see
   above).
 - The ECO revision.
@@ -175,10 +179,9 @@ mutants of the top through `signoff run`, the bench of each partition, the
 bank's flow through global placement with its constraint and supply checks,
 `signoff run --early` on every level, and the floorplan and scan target check
 on the placed bank, together with that check's failure on a turned SRAM. A
-run of `.ci/run` on a clean clone passed on commits 6802091 (about 23
-minutes), e52622d (about 26 minutes) and f0ba6b8 (about 30 minutes),
-each with `ci: 7 passed, 0 failed`; the commit after f0ba6b8 changes
-only README.md and the r19 record.
+run of `.ci/run` on a clean clone passed on commit 8739cae (about 25
+minutes, `ci: 7 passed, 0 failed`), which holds every script of r20; the
+commits after it change only documents, records and `signoff/pending`.
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
 `make LEVEL-grt`, `make LEVEL-route`, `make LEVEL-eco` (repair on the
