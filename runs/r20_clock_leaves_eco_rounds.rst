@@ -154,17 +154,18 @@ on the final database of section 4::
   FAIL  clocks       10 of 11 items passed
         fail pending/*: nothing fails under the pending row accb_bank:clocks: remove the row
 
-The run had not ended when this record was written; its last checks
-(mutants and the rest) are in the next commit of the record.
+  SIGNOFF FAIL accb_bank (not signed off): 24 passed; failed: slack, clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Hold is met (+1.2 ps). Its figures are in ``runs/signoff.csv``.
 
 The clock-pin slew check now passes at typical (r18: 71.3 ps on 21
 pins); its only failed item is the pending row, which is removed. Setup
 misses by 6.5 ps on the one path that the ECO stage's second round
 believed mended, and slew by 5 ps at SS on 3 pins and 1.9 ps at FF on 10,
-where r18 passed. The other checks that reported before this landing
-passed: lock, placement, size, structure, grid, design, lvs, rtl, equiv,
+where r18 passed. The other checks passed: lock, placement, size, structure, grid, design, lvs, rtl, equiv,
 crossings, parasitics, corners, macros, routing, sdc, power, coverage,
-bench, ir, gatesim and drc.
+bench, ir, gatesim, drc, exceptions, constrained and mutants.
 
 The top's run covered only the timing checks, ``signoff run
 signoff/accb_top.toml --only slack,clocks,electrical,parasitics -j 10``

@@ -2,18 +2,18 @@ name,figure,value
 accb_bank,bench_cycles,27621
 accb_bank,bench_drain_cycles,544
 accb_bank,bench_rows_per_kcycle,912
-accb_bank,cell_area_um2,7523.6
+accb_bank,cell_area_um2,7537.35
 accb_bank,core_area_um2,16959.7
 accb_bank,die_area_um2,17056.3
 accb_bank,excepted_endpoints,0
 accb_bank,exceptions,2
-accb_bank,hold_slack_ns,0.005618
+accb_bank,hold_slack_ns,0.001163
 accb_bank,period_ns,0.8888
-accb_bank,power_mw,88.535
-accb_bank,setup_slack_ns,0.005593
+accb_bank,power_mw,88.5744
+accb_bank,setup_slack_ns,-0.00648
 accb_bank,synth_cells,38103
 accb_bank,timed_endpoints,50102
-accb_bank,wire_length_um,428362
+accb_bank,wire_length_um,427986
 accb_drain,bench_cycles,27621
 accb_drain,bench_drain_cycles,544
 accb_drain,bench_rows_per_kcycle,912

@@ -31,7 +31,7 @@ The bank was rebuilt from its tree stage in r20 (commits 1a578cc to
 8739cae). Its leaf buffers now stay on one side of each SRAM, and its
 sign-off run meets the clock-pin slew limit that r18 missed. It misses
 setup by 6.5 ps on one input path and the slew limit by 5 ps (0.325 ns on
-3 pins at SS), so it is not signed off (r20).
+3 pins at SS): SIGNOFF FAIL with 24 checks passed (r20).
 
 The top was taken to GDS in r19 and rebuilt from its tree stage in r20
 with two ECO rounds. Its r19 sign-off run gave SIGNOFF FAIL with 26
