@@ -163,8 +163,8 @@ The clock-pin slew check now passes at typical (r18: 71.3 ps on 21
 pins); its only failed item is the pending row, which is removed. Setup
 misses by 6.5 ps on the one path that the ECO stage's second round
 believed mended, and slew by 5 ps at SS on 3 pins and 1.9 ps at FF on 10,
-where r18 passed. The other checks passed: lock, placement, size, structure, grid, design, lvs, rtl, equiv,
-crossings, parasitics, corners, macros, routing, sdc, power, coverage,
+where r18 passed. The other checks passed: lock, placement, size,
+structure, grid, design, lvs, rtl, equiv, crossings, parasitics, corners, macros, routing, sdc, power, coverage,
 bench, ir, gatesim, drc, exceptions, constrained and mutants.
 
 The top's run covered only the timing checks, ``signoff run
