@@ -118,8 +118,12 @@ build/%/5_3_eco.odb: build/%/5_2_route.odb build/%/5_2_route.spef flow/lib/eco.t
 # The top rebalances its own clock plan in the ECO stage.
 build/accb_top/5_3_eco.odb: flow/accb_top/eco.tcl
 
-# A second round on the first round's extraction (ECO_TWICE in
-# mk/final.mk)
+# The ECO stage times the nets that it touches on placement estimates,
+# which came out optimistic at the top (r19) and in the bank (r20). These
+# levels run it a second time on the first round's extraction.
+ECO_TWICE = accb_bank accb_top
+eco_last  = $(if $(filter $(1),$(ECO_TWICE)),5_4_eco,5_3_eco)
+
 build/%/5_3_eco.spef: build/%/5_3_eco.odb flow/lib/extract.tcl
 	$(call run_openroad,$*,extract,5_3_extract)
 

@@ -6,12 +6,7 @@
 # Fill and final database
 # ----------------------------------------------------------------------------
 
-# The ECO stage times the nets that it touches on placement estimates,
-# which came out optimistic at the top (r19) and in the bank (r20). These
-# levels run it a second time on the first round's extraction.
-ECO_TWICE = accb_bank accb_top
-eco_last  = $(if $(filter $(1),$(ECO_TWICE)),5_4_eco,5_3_eco)
-
+# The fill takes the last ECO round of its level (ECO_TWICE, Makefile).
 build/%/6_1_fill.odb: build/%/$$(call eco_last,$$*).odb flow/lib/fill.tcl
 	ECO_LAST=$(call eco_last,$*) $(call run_openroad,$*,fill,6_1_fill)
 

@@ -5,7 +5,7 @@
 source flow/lib/common.tcl
 
 # The first round repairs the routed database. A level in ECO_TWICE
-# (mk/final.mk) repairs the first round's result again, on that result's
+# (Makefile) repairs the first round's result again, on that result's
 # extraction.
 set eco_source [dict get {5_3_eco 5_2_route 5_4_eco 5_3_eco} $stage]
 load_stage $eco_source {SS FF}
