@@ -180,8 +180,9 @@ bank's flow through global placement with its constraint and supply checks,
 `signoff run --early` on every level, and the floorplan and scan target check
 on the placed bank, together with that check's failure on a turned SRAM. A
 run of `.ci/run` on a clean clone passed on commit 8739cae (about 25
-minutes, `ci: 7 passed, 0 failed`), which holds every script of r20; the
-commits after it change only documents, records and `signoff/pending`.
+minutes, `ci: 7 passed, 0 failed`), which holds every stage script of
+r20, and on d90788b, which moves the ECO round settings into the Makefile
+(about 30 minutes, `ci: 7 passed, 0 failed`); the commit after d90788b changes only this file.
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
 `make LEVEL-grt`, `make LEVEL-route`, `make LEVEL-eco` (repair on the
