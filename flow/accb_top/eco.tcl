@@ -148,15 +148,7 @@ puts "rebalance: $removed_delays delay buffers taken out of the top's clock feed
 # The edits above bypass the parasitics estimator, which then refuses the
 # next buffer insertion (EST-0104), so estimates, the routed parasitics and
 # the SDC's port budgets over the new clock arrivals are set up again as at
-# the stage's start.
+# the stage's start (time_on_extraction, flow/lib/eco.tcl).
 if {$removed_delays} {
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build/$eco_source.spef
-  }
-  read_constraints
-  set_propagated_clock [all_clocks]
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build/$eco_source.spef
-  }
+  time_on_extraction
 }

@@ -16,37 +16,61 @@ set block [ord::get_db_block]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Placement estimates are set up first, so that nets which repair edits get
-# a wire model of their own. Every other net gets the routed wires'
-# extraction, read per corner over the estimates as the final stage does.
-estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/$eco_source.spef
-}
-
-# The port budgets count from the registers' mean clock arrival, which the
-# SDC takes when it is read. Read at load time, before the extraction, it
-# left the stage's setup at the bank's inputs 3.8 ps better than the final
-# stage and sign-off time it (r20), so it is read again over the extracted
-# wires, and the extraction after it, as in the final stage.
-read_constraints
-set_propagated_clock [all_clocks]
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/$eco_source.spef
-}
-
-puts "before repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -max -digits 1
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/$stage.before.rpt
-
 proc read_text {file} {
   set handle [open $file]
   set text [read $handle]
   close $handle
   return $text
 }
+
+# The kit's estimate of signal wire capacitance per micron ran under the
+# extraction on the bank's r20 first round: on 1,433 sampled nets of 2 to 12
+# pins with at least 0.5 fF estimated, the extraction held 1.19 times the
+# estimate in sum (median 1.10, 1.23 to 1.31 for nets over 5 fF). Nets that
+# repair touches here are estimated with 1.2 times the kit's figure. The
+# constraints source the kit's model, so it is scaled after each reading.
+set wire_cap_scale 1.2
+if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read_text $platform/setRC.tcl] -> wire_res wire_cap]} {
+  error "the kit's setRC.tcl gives no signal wire model"
+}
+proc scale_wire_model {} {
+  global wire_res wire_cap wire_cap_scale
+  set_wire_rc -signal -resistance $wire_res -capacitance [expr {$wire_cap * $wire_cap_scale}]
+}
+
+# The routed wires' extraction, read per corner as the final stage does
+proc read_extraction {} {
+  global build eco_source
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/$eco_source.spef
+  }
+}
+
+# Placement estimates are set up first, so that nets which repair edits get
+# a wire model of their own. Every other net gets the extraction over the
+# estimates. The port budgets count from the registers' mean clock arrival,
+# which the SDC takes when it is read. Read at load time, before the
+# extraction, it left the stage's setup at the bank's inputs 3.8 ps better
+# than the final stage and sign-off time it (r20), so it is read again over
+# the extracted wires, and the extraction after it, as in the final stage.
+# A level's own hook (flow/LEVEL/eco.tcl) calls this again after it edits
+# the clock network.
+proc time_on_extraction {} {
+  scale_wire_model
+  estimate_parasitics -placement
+  read_extraction
+  read_constraints
+  scale_wire_model
+  set_propagated_clock [all_clocks]
+  read_extraction
+}
+time_on_extraction
+
+puts "before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/$stage.before.rpt
 
 # ----------------------------------------------------------------------------
 # Netlist before repair
@@ -63,8 +87,18 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# A cell's footprint is its master without the threshold voltage: the kit's
+# three flavours of a cell differ only in their implant layer, so a cell
+# that repair only moved to another flavour counts as unchanged. It stays
+# in place, and its nets keep their routed wires. In r20 every such cell's
+# nets were rerouted, and their setup, timed here on placement estimates,
+# came out 5 to 15 ps worse on the next extraction.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+
 proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  return [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 set pins_before [dict create]
@@ -210,8 +244,15 @@ hold_test_ports
 # repair_design judges a net on its placement estimate, so a routed net
 # whose extracted slew is over the limit while its estimate is not stays
 # as it was: in r18 a bank flop's QN with a 20 um detour kept 0.342 ns
-# against 0.32 ns. Each driver of such a pin, by the extracted parasitics
-# that the timer holds, moves up one drive strength, at most three times.
+# against 0.32 ns. The stage holds the extracted slew to a target 20 ps
+# under the kit's 320 ps limit, because the final route differs from the
+# one extracted here: in r20 the bank's second round found 2 pins over
+# 320 ps, and sign-off, on the final route, 3 at SS (up to 0.325 ns) and
+# 10 at FF (up to 0.3219 ns). The target is set after repair_design, which
+# keeps its own margin on the estimates, and holds for the stage's reports.
+set slew_target_ps 300.0
+set_max_transition $slew_target_ps [current_design]
+
 proc slew_violators {} {
   global reports stage
   set file $reports/$stage.slew.rpt
@@ -225,17 +266,38 @@ proc slew_violators {} {
   return $pins
 }
 
+# Drive strength of a cell name's drive token: 2 for x2, 0.67 for xp67
+proc drive_value {token} {
+  if {[string index $token 0] eq "p"} {
+    return [expr {double("0.[string range $token 1 end]")}]
+  }
+  return [expr {double($token)}]
+}
+
+# The next stronger usable cell of the same function and flavour, by drive
+# strength and then the kit's fast variant (BUFx12 -> BUFx12f -> BUFx16f),
+# or "" if there is none. Delay cells (HBnxp67) have none.
 proc stronger_cell {master} {
-  if {![regexp {^(.*x)(\d+)(_ASAP7_75t_\w+)$} $master -> stem drive flavour]} {
+  if {![regexp {^(.*x)(p?\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem drive fast flavour]} {
     return ""
   }
-  for {set next [expr {$drive + 1}]} {$next <= $drive + 3} {incr next} {
-    set cell [get_lib_cells -quiet */$stem$next$flavour]
-    if {[llength $cell] && ![get_property [lindex $cell 0] dont_use]} {
-      return $stem$next$flavour
+  set own_drive [drive_value $drive]
+  set own_fast  [expr {$fast eq "f"}]
+  set stronger {}
+  foreach cell [get_lib_cells -quiet */$stem*$flavour] {
+    set name [get_property $cell name]
+    if {![regexp "^${stem}(p?\\d+)(f?)${flavour}\$" $name -> other_drive other_fast]} continue
+    if {[get_property $cell dont_use]} continue
+    set value [drive_value $other_drive]
+    set quick [expr {$other_fast eq "f"}]
+    if {$value > $own_drive || ($value == $own_drive && $quick > $own_fast)} {
+      lappend stronger [list $value $quick $name]
     }
   }
-  return ""
+  if {![llength $stronger]} {
+    return ""
+  }
+  return [lindex [lsort -real -index 0 [lsort -integer -index 1 $stronger]] 0 2]
 }
 
 # Register clock pins are held to 60 ps at typical, the sign-off's limit in
@@ -302,7 +364,113 @@ set setup_options [expr {$partitions ? {-skip_gate_cloning} : {}}]
 if {$eco_source ne "5_2_route"} {
   lappend setup_options -skip_buffering
 }
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal {*}$setup_options
+set setup_margin 5.0
+if {$eco_source eq "5_2_route"} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal {*}$setup_options
+} else {
+  # Sizing keeps every net's pins, so the extraction is read again after
+  # each pass and the next pass starts from routed wires. In r20 one pass
+  # read +5.3 ps on the estimates of the nets that it had touched, and the
+  # bank's sign-off run read -6.5 ps on the same path.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal {*}$setup_options
+    read_extraction
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "sizing pass %d: worst setup slack %.1f ps on the extraction" $pass $setup_slack]
+    if {$setup_slack >= $setup_margin} break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slew that sizing cannot mend
+# ----------------------------------------------------------------------------
+
+# A net still over the target after three rounds of sizing has a driver
+# that no stronger cell replaces, or one whose wire outweighs its drive:
+# a delay cell of hold repair (an HB4xp67 ahead of the bank's _44145_/A,
+# 0.325 ns at SS), a buffer at the strongest drive on a long wire (the
+# top's wire990/A, 0.409 ns at SS on a net across the drain; both r20), or
+# a BUFx16f driving 36 loads (0.316 ns in a trial of this stage on the
+# bank's r20 first round). A delay cell moves
+# to the centre of its loads, so that the wire ahead of it takes the
+# stronger driver before it. Any other driver gets a buffer: halfway to
+# the load of a two-pin net, or at the centre of the farther half of its
+# loads. This runs after setup repair, so that the sizing passes above
+# find every net with the pins that its extraction names.
+set relief_cell BUFx12f_ASAP7_75t_L
+
+proc pin_xy {pin} {
+  global scale
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {$x / double($scale)}] [expr {$y / double($scale)}]]
+}
+
+proc pins_centre {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+proc relieve_slew {} {
+  global relief_cell scale
+  set moved 0
+  set buffered 0
+  set nets [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    dict set nets [get_full_name $net] $net
+  }
+  dict for {name net} $nets {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads   [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $drivers] != 1 || ![llength $loads]} continue
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string match HB* $master]} {
+      lassign [pins_centre $loads] x y
+      $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
+      incr moved
+      continue
+    }
+    lassign [pin_xy $drivers] dx dy
+    if {[llength $loads] == 1} {
+      set group $loads
+      lassign [pin_xy $loads] lx ly
+      set x [expr {($dx + $lx) / 2.0}]
+      set y [expr {($dy + $ly) / 2.0}]
+    } else {
+      set keyed {}
+      foreach load $loads {
+        lassign [pin_xy $load] lx ly
+        lappend keyed [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load]
+      }
+      set keyed [lsort -real -index 0 $keyed]
+      set group [lmap item [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $item 1}]
+      lassign [pins_centre $group] x y
+    }
+    insert_buffer \
+      -net         $net \
+      -load_pins   $group \
+      -buffer_cell $relief_cell \
+      -location    [list $x $y] \
+      -buffer_name slew_relief \
+      -net_name    slew_relief_net
+    incr buffered
+  }
+  puts "slew relief: [dict size $nets] nets over the target, $moved delay cells moved to their loads, $buffered buffers added"
+}
+relieve_slew
 
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst hold slack %.1f ps before setup repair, %.1f after" $hold_before $hold_after]
