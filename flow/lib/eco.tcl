@@ -253,6 +253,25 @@ hold_test_ports
 set slew_target_ps 300.0
 set_max_transition $slew_target_ps [current_design]
 
+# A net whose pins repair has changed has no extraction of its own: its
+# placement estimate, which repair_design has judged, stands. At the top
+# the estimate of a long net is far slower than its extraction (a
+# partition's scan_in pin read 784 ps on it in a trial of this stage,
+# against under 320 ps extracted), so slew is read only on extracted nets.
+proc changed_net {name} {
+  global pins_before
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return 0
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set net_name [$net getName]
+  return [expr {![dict exists $pins_before $net_name] || [dict get $pins_before $net_name] ne [net_pins $net]}]
+}
+
 proc slew_violators {} {
   global reports stage
   set file $reports/$stage.slew.rpt
@@ -260,6 +279,7 @@ proc slew_violators {} {
   set pins {}
   foreach line [split [read_text $file] "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      if {[changed_net $pin]} continue
       lappend pins $pin
     }
   }
@@ -318,7 +338,10 @@ proc clock_slew_violators {} {
 }
 
 # Each driver of a pin that a finder names moves up one drive strength, in
-# at most three rounds.
+# at most three rounds. Sizing keeps every net's pins, so the extraction is
+# read again after each round: the resized drivers' nets would otherwise be
+# judged on their estimates, and at the top the same 54 drivers were sized
+# up in each of three rounds on them in a trial of this stage.
 proc size_up_drivers {label finder} {
   for {set round 1} {$round <= 3} {incr round} {
     set drivers [dict create]
@@ -340,6 +363,7 @@ proc size_up_drivers {label finder} {
     }
     puts "$label, round $round: [dict size $drivers] drivers, $sized sized up"
     if {!$sized} return
+    read_extraction
   }
 }
 
