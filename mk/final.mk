@@ -6,9 +6,12 @@
 # Fill and final database
 # ----------------------------------------------------------------------------
 
-# The fill takes the last ECO round of its level (ECO_TWICE, Makefile).
+# The fill takes the last ECO round of its level (ECO_TWICE, Makefile). The
+# variable is exported for the whole recipe: set in front of run_openroad it
+# reached only its first command (mkdir), and the bank's fill took the first
+# round's database in r21's first build.
 build/%/6_1_fill.odb: build/%/$$(call eco_last,$$*).odb flow/lib/fill.tcl
-	ECO_LAST=$(call eco_last,$*) $(call run_openroad,$*,fill,6_1_fill)
+	export ECO_LAST=$(call eco_last,$*) && $(call run_openroad,$*,fill,6_1_fill)
 
 FINAL_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_ss.spef 6_final_ff.spef
 

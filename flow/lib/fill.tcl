@@ -3,7 +3,11 @@
 # ============================================================================
 
 source flow/lib/common.tcl
-load_stage [expr {[info exists ::env(ECO_LAST)] ? $::env(ECO_LAST) : "5_3_eco"}]
+# The make rule names the level's last ECO round (ECO_LAST).
+if {![info exists ::env(ECO_LAST)]} {
+  error "ECO_LAST is not set: the fill needs its level's last ECO stage"
+}
+load_stage $::env(ECO_LAST)
 
 # Plain fillers only. Decap cells carry their own M1, and placed next to
 # routed pins they can break spacing to the wires, so they are left out.
