@@ -42,10 +42,13 @@ r18     top         global route         +0.6        0.0          -133.8  0     
 r19     top         sign-off run         -5.1        -25.8        met     0         78     17,344 cells
 r20     bank        sign-off run         -6.5        -6.5         +1.2    383       0      9,865, 58%
 r20     top         final stage          +6.0        0.0          +5.2    0         2      78,954, 80%
+r21     bank        signed off           +6.2        0.0          +0.7    383       0      9,869, 58%
+r21     drain       signed off           +6.7        0.0          +3.9    0         0      4,879, 64%
+r21     top         final stage          +6.0        0.0          +4.6    0         2      78,978, 80%
 ======  ==========  ===================  ==========  ===========  ======  ========  =====  ==================
 
 The records are ``r01_first_synthesis.rst`` to
-``r20_clock_leaves_eco_rounds.rst``.
+``r21_eco_on_extraction.rst``.
 For r19 the DRC column gives the routing violations that the ECO stage's
 router left; the sign-off DRC, run on 200 of the die's 1,000 windows,
 passed.

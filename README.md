@@ -9,9 +9,9 @@ SS, 0.63 V, 100 C, as three hardened levels: the top (`accb_top`), a bank
 partition placed four times (`accb_bank`, eight 128 x 64 SRAMs each) and a
 drain partition (`accb_drain`).
 
-![Final bank partition](runs/pictures/r20_bank_final.png)
+![Final bank partition](runs/pictures/r21_bank_final.png)
 
-The picture shows the bank's final database (run r20): eight SRAMs in one
+The picture shows the bank's final database (run r21): eight SRAMs in one
 row along the north edge, as facing pairs around their input-register
 channels, the lanes, the input band and the drain read mux in the band
 below them, and along the east edge the 12 um route strip that the bank
@@ -24,49 +24,52 @@ ae7d54a (specification, section 10), with the outline that the
 utilization targets give: bank 178.956 x 95.31 um (17,056.3 um2), drain
 45.306 x 167.94 um (7,608.7 um2), die 248.4 x 397.44 um (98,724.9 um2).
 
-The drain is signed off: rebuilt from a clean build folder, its
-`signoff run` gives SIGNOFF PASS with the same figures as r16 (r18).
+The bank and the drain are signed off (r21). The bank was rebuilt by
+`make` from its ECO stage at commit 84429e0: its `signoff run` gives
+SIGNOFF PASS with 27 checks passed, setup +6.2 ps and hold +0.7 ps at
+the worst corner, and no slew over 0.32 ns (r20: SIGNOFF FAIL, setup
+-6.5 ps on one input path, slew 0.325 ns). The drain's ECO stage ran
+again under the same scripts; its run gives SIGNOFF PASS with 26 checks
+passed (setup +6.7 ps, hold +3.9 ps), as in r16 and r18.
 
-The bank was rebuilt from its tree stage in r20 (commits 1a578cc to
-8739cae). Its leaf buffers now stay on one side of each SRAM, and its
-sign-off run meets the clock-pin slew limit that r18 missed. It misses
-setup by 6.5 ps on one input path and the slew limit by 5 ps (0.325 ns on
-3 pins at SS): SIGNOFF FAIL with 24 checks passed (r20).
-
-The top was taken to GDS in r19 and rebuilt from its tree stage in r20
-with two ECO rounds. Its r19 sign-off run gave SIGNOFF FAIL with 26
-checks passed (setup -5.1 ps behind `res_ready`, one pin at 0.3499 ns
-against 0.32 ns, levels open). On the r20 top the sign-off command ran
-its timing checks alone (slack, clocks, electrical, parasitics), which
-is no sign-off: setup +5.8 ps, hold +5.2 ps, port register skew 29.7 ps
-against 44.4 ps, but slew over 0.32 ns on 4 pins (worst 0.4094 ns). The
-ECO stage's router left 2 routing violations (78 in r19). Flat timing across the
-hierarchy was last run on the r19 levels: setup -16.8 ps (SS), hold
--5.0 ps at a bank input register fed from the top (FF); its shift
-sessions now clock every register (r20).
+The top ran its two ECO rounds, fill, final stage and GDS again in r21
+on r20's detailed route, with the r21 partition views. Its `signoff run`
+gives SIGNOFF FAIL with 27 checks passed (r21): setup and hold are met
+(+8.7 ps, +4.6 ps), the check of the levels passes now that both
+partitions pass, and drc, lvs, ir (1.10%), gatesim and mutants pass. It
+fails on one M2 spacing violation that the ECO stage's router left
+(routing), and one pin, `wire998/A`, stays over the slew limit at 0.3735 ns
+(r20: 4 pins, 0.4094 ns), on a net across the drain whose relief buffer
+the legalizer pushed to the drain's west edge. Flat timing across the
+hierarchy (r21 levels): setup is met at SS (+4.6 ps, r19: -16.8 ps),
+and hold at FF misses by 5.0 ps on paths from the drain's output
+registers to the top's result registers, which the top's ECO stage
+times at +4.6 ps on the drain's view; the shift mode gives the same
+two figures. The top's slew and routing misses stand in
+`signoff/pending`.
 
 Targets against measured results are given below. Each figure names the run
 in `runs/` that made it and the commit of its flow.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, drain, routed (sign-off, all modes and corners) | setup and hold >= 0 | +6.7 ps setup, +3.9 ps hold | r16, f381409; rebuilt in r18, same figures |
+| Core clock, drain, routed (sign-off, all modes and corners) | setup and hold >= 0 | +6.7 ps setup, +3.9 ps hold | r21, 84429e0 (r16, r18: same figures) |
 | Drain routing violations, DRC, LVS | 0 | 0, 0, LVS passes | r16, f381409 |
 | Drain slew | <= 0.32 ns | 0.2835 ns (0.3935 ns in r12) | r16, f381409 |
 | Core clock at SS, bank, placed | WNS >= 0 (milestone -44 ps) | +5.8 ps | r15, f381409 |
 | Core clock at SS, bank, global route (estimate) | WNS >= 0 | -10.4 ps, hold +1.1 ps (-6.8 ps and +6.0 ps in r18) | r20, ac0c2f7 |
 | Bank global route overflow | 0 | 383 after five rounds (365 in r18), cleared by the detailed router | r20, ac0c2f7 |
-| Core clock, bank, routed (sign-off, all modes and corners) | setup and hold >= 0 | -6.5 ps setup on one input path (miss), hold met (r18: +5.6 ps and +5.6 ps) | r20, 8739cae |
-| Clock-pin slew, bank (sign-off, typical) | <= 60 ps | met (71.3 ps on 21 pins in r18) | r20, 8739cae |
-| Slew, bank (sign-off) | <= 0.32 ns | 0.325 ns on 3 pins at SS, 0.3219 ns on 10 at FF (miss; met in r18) | r20, 8739cae |
+| Core clock, bank, routed (sign-off, all modes and corners) | setup and hold >= 0 | +6.2 ps setup, +0.7 ps hold (r20: -6.5 ps setup on one input path) | r21, 84429e0 |
+| Clock-pin slew, bank (sign-off, typical) | <= 60 ps | met (71.3 ps on 21 pins in r18) | r21, 84429e0 |
+| Slew, bank (sign-off) | <= 0.32 ns | met (r20: 0.325 ns on 3 pins at SS) | r21, 84429e0 |
 | Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | -14.0 ps at `u_bank0/fold_class[0]`, hold +5.9 ps (repaired after routing) | r20, 8739cae |
 | Top global route overflow | 0 | 0 after 35 of fifty rounds (26,247 in r17) | r20, 8739cae |
 | Hold at FF, top, global route (estimate) | >= 0 | -14.7 ps, repaired in the ECO stage (-26.7 ps in r19, -133.8 ps in r18) | r20, 8739cae |
-| Top routing violations | 0 | 1 after detailed route, 2 after the ECO stage (miss; 78 in r19) | r20, 8739cae |
-| Core clock, top, routed (sign-off timing checks, all modes and corners) | setup and hold >= 0 | +5.8 ps setup, +5.2 ps hold (r19: -5.1 ps setup on 10 result registers) | r20, 8739cae |
-| Port register skew, top (sign-off, every corner) | <= 44.4 ps from the mean | 29.7 ps at SS (r19: 18.6 ps, 55.6 ps before its rebalance) | r20, 8739cae |
-| Slew, top (sign-off timing checks) | <= 0.32 ns | 0.4094 ns on 4 pins (miss; 0.3499 ns on one pin in r19) | r20, 8739cae |
-| Flat timing across the levels (`make flat-timing`) | setup and hold >= 0 | -16.8 ps setup (SS), -5.0 ps hold (FF) (miss) | r19, 6802091 |
+| Top routing violations | 0 | 2 after the ECO stage; the sign-off run reads 1, an M2 spacing to a partition's obstruction (miss; 78 in r19) | r21, 84429e0 |
+| Core clock, top, routed (sign-off, all modes and corners) | setup and hold >= 0 | +8.7 ps setup, +4.6 ps hold (r20: +5.8 ps and +5.2 ps, timing checks alone) | r21, 84429e0 |
+| Port register skew, top (sign-off, every corner) | <= 44.4 ps from the mean | 29.1 ps (r20: 29.7 ps) | r21, 84429e0 |
+| Slew, top (sign-off) | <= 0.32 ns | 0.3735 ns on one pin, `wire998/A` (miss; 0.4094 ns on 4 pins in r20) | r21, 84429e0 |
+| Flat timing across the levels (`make flat-timing`) | setup and hold >= 0 | +4.6 ps setup (SS), -5.0 ps hold (FF) from the drain's output registers to the top's result registers, both modes (miss; r19: -16.8 ps and -5.0 ps) | r21, 84429e0 |
 | Sustained throughput | >= 900 rows per 1,000 cycles | 912, now checked by the bench | bench `+test=workload`, f381409 |
 | Drain time | <= 560 cycles | 544, now checked by the bench | bench `+test=workload`, f381409 |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% (reasoned exclusions) | sign-off runs r16, r18 |
@@ -74,10 +77,10 @@ in `runs/` that made it and the commit of its flow.
 | Bank utilization, placed | 52% +- 1 | 52% (58% routed) | r18, 9a0446f |
 | Drain utilization, placed | 58% +- 1 | 58.6% (64.3% routed) | r12, r16 |
 | Cells, all levels | about 121,000 | 191,700 synthesized (miss, see below) | r01, 4400acb |
-| Scan chains | <= 395 flops (bank), <= 400 | bank 29 x <= 385, drain 18 x <= 316, top 12 own x <= 379 (10 x <= 463 in r17, a miss) | chain stage logs (r18); scan shift through every chain of the bank's and the drain's r18 final netlists (`make scan-shift-accb_bank scan-shift-accb_drain`), and through all 146 chains of the top's r19 final netlist with the partitions' (`make scan-shift-accb_top`) |
+| Scan chains | <= 395 flops (bank), <= 400 | bank 29 x <= 385, drain 18 x <= 316, top 12 own x <= 379 (10 x <= 463 in r17, a miss) | chain stage logs (r18); scan shift through every chain of the r21 final netlists: bank (29 chains), drain (18) and all 146 chains of the top with the partitions' (`make scan-shift`), r21, 84429e0 |
 | SLVT share | <= 28% of cells | 0.1% bank at global route, drain 2.3% | r15, r12 |
 | Channels between partitions | <= 12 um | 10.152 um widest | `make check-layout-accb_top` on the placed top |
-| Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.31%; bank 0.82%; top 0.64% on VDD and 0.60% on VSS (static, each fed at its 24 pin shapes on M7) | r16, r18, r19 |
+| Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.31%; bank 0.93%; top 1.10% (static, each fed at its pin shapes) | r21, 84429e0 |
 | ECO: merge wait, throughput | <= 17 cycles, >= 900 | not started | open |
 
 The cell count is 58% above the estimate. The bank's remainder file, which
@@ -138,6 +141,11 @@ about five points after placement.
 - The bank's clock-pin slew (r20): each leaf buffer on one side of an
   SRAM, sign-off met at typical (71.3 ps on 21 pins in r18).
 - The ECO stage's port budgets, read again over the extraction (r20).
+- The bank's sign-off (r21): the ECO stage's second round sizes on the
+  extraction, read again after each pass; cells that only change Vt keep
+  their wires; slew is held to 300 ps on extracted nets; and the fill
+  stage takes the last ECO round (it had taken the first at the bank).
+- The drain's sign-off under the r21 scripts (SIGNOFF PASS, r21).
 - Own checks, each seen to fail on a bad input (`doc/checks.rst`): scan
   shift through every chain of every level, four-state simulation in
   Icarus, layout checks (utilization on the placed partition, SLVT share,
@@ -145,28 +153,31 @@ about five points after placement.
 
 ## Open
 
-- The bank's sign-off misses (r20): setup -6.5 ps on one input path
-  (`in_sum[222]` through a hold buffer and a BUFx2 driving 23 fF), which
-  the ECO stage's second round timed at +5.3 ps on the estimates of the
-  nets that it touched, and slew 0.325 ns on 3 pins at SS and 0.3219 ns
-  on 10 at FF. The ECO stage still times every net that it touches by
-  placement estimates, which came out 5 to 15 ps optimistic at both
-  levels in r20.
-- The top (r20): rebuilt with two ECO rounds; only the timing checks
-  of the sign-off command ran on it. Setup and hold are met (+5.8 ps,
-  +5.2 ps), slew misses on 4 pins (`wire990/A` 0.4094 ns on the net
-  across the drain, `place1525/A` 0.3951 ns on the `res_ready` tree),
-  and 2 routing violations remain. The whole sign-off run, scan shift
-  and flat timing are still to be run on the r20 levels. The check of
-  the levels stays open while the bank is.
-- Flat timing across the levels (r19 levels): setup -16.8 ps at the
-  result registers (SS), hold -5.0 ps at a bank input register launched
-  by the top (FF, both modes). The top's ECO stage now keeps 12 ps of
-  hold at partition inputs for it; not yet run on the r20 levels.
+- The top's routing: one M2 spacing violation to a partition's
+  obstruction, which the ECO stage's second route left (r21 sign-off).
+- The top's slew: `wire998/A` at 0.3735 ns on a net across the drain
+  (r21). The ECO stage's relief buffer goes halfway between driver and
+  load; where that point lies inside a partition the legalizer moves the
+  buffer to the partition's edge, and the wire across it stays.
+- Nets from one partition's outputs into another's inputs
+  (`drain_resume`, `bank_data`, `bank_rem`) reach up to 528 ps of slew at
+  the partition pins in the top's ECO stage (r21). Sign-off's slew check
+  does not list partition pins, and the ECO stage's relief leaves nets
+  driven by a partition alone; they are not buffered.
+- Flat timing, hold at FF: -5.0 ps from the drain's output registers
+  (`u_drain/out_data[113]`) to the top's result registers (r21). The top's
+  ECO stage keeps 12 ps of hold only at partition inputs, not at top
+  registers launched from a partition, where the partition's view reads
+  hold about 10 ps better than flat timing.
+- The top's floorplan to detailed route ran on r20's bank views; a build
+  from an empty folder runs them on the r21 views (not yet run).
+- The bank's first ECO round with slew judged on every net left 362
+  routing violations that two routes did not clear; the cause was not
+  isolated (r21, section 3.1).
 - The cell count: 191,700 synthesized cells against about 121,000 (see
   above).
 - The ECO revision.
-- Every open item also stands in `signoff/pending`.
+- Every open sign-off item also stands in `signoff/pending`.
 
 ## Use
 
@@ -179,10 +190,10 @@ mutants of the top through `signoff run`, the bench of each partition, the
 bank's flow through global placement with its constraint and supply checks,
 `signoff run --early` on every level, and the floorplan and scan target check
 on the placed bank, together with that check's failure on a turned SRAM. A
-run of `.ci/run` on a clean clone passed on commit 8739cae (about 25
-minutes, `ci: 7 passed, 0 failed`), which holds every stage script of
-r20, and on d90788b, which moves the ECO round settings into the Makefile
-(about 30 minutes, `ci: 7 passed, 0 failed`); the commit after d90788b changes only this file.
+run of `.ci/run` on a clean clone with an empty HOME passed on commit
+84429e0 (about 29 minutes, `ci: 7 passed, 0 failed`), which holds every
+stage script of r21; the commits after it change only documents, run
+records, `runs/signoff.csv` and `signoff/pending`.
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
 `make LEVEL-grt`, `make LEVEL-route`, `make LEVEL-eco` (repair on the
