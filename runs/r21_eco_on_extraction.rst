@@ -226,6 +226,12 @@ endpoints of the same bus read -3.0 to -3.2 ps.
 (29 chains, 359 to 385 flops), the drain (18 chains, 311 to 316) and the
 top with four banks and the drain (146 chains, 170 to 385 flops).
 
+``make check-layout`` on the final databases passes at every level: bank
+utilization 52.3% placed (58.2% final), SLVT 0.1% of 43,029 cells; drain
+58.6% placed (64.3% final), SLVT 2.3% of 33,791 cells; top SLVT 0.2% of
+17,344 cells, aspect 1.600, keep-out 49.356 x 200.025 um, five channels,
+the widest 10.152 um.
+
 7 Top sign-off run
 ==================
 

@@ -78,8 +78,8 @@ in `runs/` that made it and the commit of its flow.
 | Drain utilization, placed | 58% +- 1 | 58.6% (64.3% routed) | r12, r16 |
 | Cells, all levels | about 121,000 | 191,700 synthesized (miss, see below) | r01, 4400acb |
 | Scan chains | <= 395 flops (bank), <= 400 | bank 29 x <= 385, drain 18 x <= 316, top 12 own x <= 379 (10 x <= 463 in r17, a miss) | chain stage logs (r18); scan shift through every chain of the r21 final netlists: bank (29 chains), drain (18) and all 146 chains of the top with the partitions' (`make scan-shift`), r21, 84429e0 |
-| SLVT share | <= 28% of cells | 0.1% bank at global route, drain 2.3% | r15, r12 |
-| Channels between partitions | <= 12 um | 10.152 um widest | `make check-layout-accb_top` on the placed top |
+| SLVT share | <= 28% of cells | bank 0.1%, drain 2.3%, top 0.2% of cells in the final databases (`make check-layout`) | r21, 84429e0 |
+| Channels between partitions | <= 12 um | 10.152 um widest; keep-out, aspect and utilization checks pass on the final databases | `make check-layout`, r21, 84429e0 |
 | Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.31%; bank 0.93%; top 1.10% (static, each fed at its pin shapes) | r21, 84429e0 |
 | ECO: merge wait, throughput | <= 17 cycles, >= 900 | not started | open |
 
