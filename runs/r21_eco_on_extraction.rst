@@ -69,6 +69,14 @@ for the whole recipe, and the stage stops when it is missing.
 3 Bank
 ======
 
+The bank's tree stage, run again at 8 threads under the landed script
+outside the build folder, came out identical byte for byte with r20's
+``4_1_cts.odb``; r20 had run its later stages (repair, global route,
+detailed route, extraction) under the scripts that are landed. Those
+files, and the drain's (identical under these scripts in r20), were
+touched in stage order, so that ``make`` started both levels at their
+ECO stage.
+
 3.1 First attempt (225883e)
 ---------------------------
 
