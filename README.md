@@ -192,8 +192,10 @@ bank's flow through global placement with its constraint and supply checks,
 on the placed bank, together with that check's failure on a turned SRAM. A
 run of `.ci/run` on a clean clone with an empty HOME passed on commit
 84429e0 (about 29 minutes, `ci: 7 passed, 0 failed`), which holds every
-stage script of r21; the commits after it change only documents, run
-records, `runs/signoff.csv` and `signoff/pending`.
+stage script of r21, and on c437b5b, which adds the r21 records,
+`runs/signoff.csv` and `signoff/pending` (about 31 minutes, `ci: 7
+passed, 0 failed`); the commits after c437b5b change only this file and
+the r21 record.
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
 `make LEVEL-grt`, `make LEVEL-route`, `make LEVEL-eco` (repair on the
