@@ -293,3 +293,16 @@ drc, levels and goals.
   ``flow/lib/cts.tcl``, and ``flow/lib/extract.tcl`` and
   ``flow/lib/eco.tcl`` keep their own stage tables. The repetition in the
   top's ECO hook is gone (``time_on_extraction``).
+* Read back after landing (``flow/lib/eco.tcl``, ``flow/lib/fill.tcl``,
+  ``mk/final.mk``), left as they are because any edit of the ECO script
+  reruns every level's ECO stage under ``make``:
+
+  * ``changed_net`` repeats the pin comparison of the touched-net loop
+    (``![dict exists $pins_before $name] || ... ne [net_pins $net]``);
+    one proc could serve both.
+  * Its comment says a split net keeps its placement estimate. That holds
+    only until the first sizing round: ``read_extraction`` then gives a
+    net that ``repair_design`` split the whole of its old routed wire
+    (STA-1651 warnings name the pins no longer on it), so the later setup
+    repair in round 1 times such nets pessimistically. The slew finder
+    skips them either way.
