@@ -87,6 +87,13 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# A net is new, or has other pins than before repair
+proc net_moved {net} {
+  global pins_before
+  set name [$net getName]
+  return [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+}
+
 # A cell's footprint is its master without the threshold voltage: the kit's
 # three flavours of a cell differ only in their implant layer, so a cell
 # that repair only moved to another flavour counts as unchanged. It stays
@@ -253,13 +260,15 @@ hold_test_ports
 set slew_target_ps 300.0
 set_max_transition $slew_target_ps [current_design]
 
-# A net whose pins repair has changed has no extraction of its own: its
-# placement estimate, which repair_design has judged, stands. At the top
-# the estimate of a long net is far slower than its extraction (a
-# partition's scan_in pin read 784 ps on it in a trial of this stage,
-# against under 320 ps extracted), so slew is read only on extracted nets.
+# A net whose pins repair has changed has no extraction of its own. Until
+# the extraction is read again its placement estimate stands, which
+# repair_design has judged; after read_extraction, the timer gives a net
+# that a buffer split the whole of its old extracted wire (STA-1651), so
+# the rounds after it time split nets pessimistically. At the top the
+# estimate of a long net is far slower than its extraction (a partition's
+# scan_in pin read 784 ps on it in a trial of this stage, against under
+# 320 ps extracted), so slew is read only on extracted nets.
 proc changed_net {name} {
-  global pins_before
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
     return 0
@@ -268,8 +277,7 @@ proc changed_net {name} {
   if {$net eq "NULL"} {
     return 0
   }
-  set net_name [$net getName]
-  return [expr {![dict exists $pins_before $net_name] || [dict get $pins_before $net_name] ne [net_pins $net]}]
+  return [net_moved $net]
 }
 
 proc slew_violators {} {
@@ -441,6 +449,122 @@ proc pins_centre {pins} {
                [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
 }
 
+# Macro outlines (partitions, SRAMs), in microns
+set relief_halo 2.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    {expr {$value / double($scale)}}]
+}
+
+set die_box [lmap value [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] \
+                             [[$block getDieArea] xMax] [[$block getDieArea] yMax]] \
+  {expr {$value / double($scale)}}]
+
+# The macro outline that holds a point widened by relief_halo, or ""
+proc macro_at {x y} {
+  global macro_boxes relief_halo
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $relief_halo && $x < $x1 + $relief_halo && \
+        $y > $y0 - $relief_halo && $y < $y1 + $relief_halo} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc in_macro {x y} {
+  return [expr {[macro_at $x $y] ne ""}]
+}
+
+# Manhattan legs of a path of corners {x y x y ...}
+proc path_legs {points} {
+  set legs {}
+  for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+    lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+    lappend legs [list $x0 $y0 $x1 $y1 [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  }
+  return $legs
+}
+
+proc path_length {points} {
+  return [tcl::mathop::+ 0.0 {*}[lmap leg [path_legs $points] {lindex $leg 4}]]
+}
+
+# The point halfway along a path of corners
+proc path_middle {points} {
+  set rest [expr {[path_length $points] / 2.0}]
+  foreach leg [path_legs $points] {
+    lassign $leg x0 y0 x1 y1 length
+    if {$rest <= $length && $length > 0} {
+      set share [expr {$rest / $length}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set rest [expr {$rest - $length}]
+  }
+  return [lrange $points end-1 end]
+}
+
+# The first point outside every macro on the way from (tx, ty) back to
+# the driver at (dx, dy), in twentieths of the line
+proc point_outside {dx dy tx ty} {
+  for {set step 0} {$step <= 20} {incr step} {
+    set x [expr {$tx + ($dx - $tx) * $step / 20.0}]
+    set y [expr {$ty + ($dy - $ty) * $step / 20.0}]
+    if {![in_macro $x $y]} {
+      return [list $x $y]
+    }
+  }
+  return [list $tx $ty]
+}
+
+# Where the relief buffer of a two-pin net goes whose halfway point from
+# the driver (dx, dy) to the load (tx, ty) lies inside a macro. A
+# partition is closed to the top's wires up to M6, and the top's highest
+# layer (M7) runs upright, so a net whose driver and load stand on either
+# side of a partition goes round it: the buffer goes halfway along the
+# shorter way round. At the top, wire998's net ran from the drain's west
+# side round its south end to the east strip; its relief buffer, set
+# halfway on the straight line, stood inside the drain and was legalized
+# to the drain's west edge, which left the whole detour to one buffer
+# (0.3735 ns at wire998/A, r21 sign-off run). Any other such point moves
+# back towards the driver to the first point outside every macro.
+proc relief_point {dx dy tx ty} {
+  global relief_halo die_box
+  set x [expr {($dx + $tx) / 2.0}]
+  set y [expr {($dy + $ty) / 2.0}]
+  lassign [macro_at $x $y] x0 y0 x1 y1
+  lassign $die_box die_x0 die_y0 die_x1 die_y1
+  set ways {}
+  if {($dx <= $x0 && $tx >= $x1) || ($tx <= $x0 && $dx >= $x1)} {
+    foreach edge [list [expr {$y0 - $relief_halo}] [expr {$y1 + $relief_halo}]] {
+      if {$edge < $die_y0 || $edge > $die_y1} continue
+      lappend ways [list $dx $dy $dx $edge $tx $edge $tx $ty]
+    }
+  } elseif {($dy <= $y0 && $ty >= $y1) || ($ty <= $y0 && $dy >= $y1)} {
+    foreach edge [list [expr {$x0 - $relief_halo}] [expr {$x1 + $relief_halo}]] {
+      if {$edge < $die_x0 || $edge > $die_x1} continue
+      lappend ways [list $dx $dy $edge $dy $edge $ty $tx $ty]
+    }
+  }
+  set best ""
+  foreach way $ways {
+    if {$best eq "" || [path_length $way] < [path_length $best]} {
+      set best $way
+    }
+  }
+  if {$best ne ""} {
+    lassign [path_middle $best] x y
+    if {![in_macro $x $y]} {
+      return [list $x $y]
+    }
+  }
+  return [point_outside $dx $dy $x $y]
+}
+
 proc relieve_slew {} {
   global relief_cell scale
   set moved 0
@@ -482,6 +606,15 @@ proc relieve_slew {} {
       set keyed [lsort -real -index 0 $keyed]
       set group [lmap item [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $item 1}]
       lassign [pins_centre $group] x y
+    }
+    if {[in_macro $x $y]} {
+      set ideal [format "%.1f %.1f" $x $y]
+      if {[llength $loads] == 1} {
+        lassign [relief_point $dx $dy $lx $ly] x y
+      } else {
+        lassign [point_outside $dx $dy $x $y] x y
+      }
+      puts [format "slew relief on %s: %s lies in a macro, buffer at %.1f %.1f" $name $ideal $x $y]
     }
     insert_buffer \
       -net         $net \
@@ -552,7 +685,20 @@ proc hold_delay_pin {endpoint} {
 # and data paths, so that flat timing read hold at u_bank1/in_row[0] 11.5 ps
 # worse than the top did on the view (-5.0 ps against +6.5 ps at FF, r19),
 # about 5% of the bank's 176 ps clock latency and 47 ps data path there.
+# The same holds for a top register launched from a partition's output:
+# flat timing read the drain's out_data[113] into the result registers at
+# -5.0 ps at FF where this stage had timed it at +4.6 ps on the view (r21),
+# so such an endpoint keeps the margin too.
 set partition_hold_margin 12.0
+
+proc launched_by_partition {pin} {
+  set path [find_timing_paths -path_delay min -to [get_pins $pin]]
+  if {![llength $path]} {
+    error "no hold path to $pin"
+  }
+  set start [get_cells -quiet -of_objects [get_property [lindex $path 0] startpoint]]
+  return [expr {[llength $start] && [[[sta::sta_to_db_inst $start] getMaster] isBlock]}]
+}
 
 proc hold_violators {} {
   global reports stage partitions partition_hold_margin hard_blocks
@@ -562,7 +708,7 @@ proc hold_violators {} {
   set pins {}
   foreach line [split [read_text $file] "\n"] {
     if {![regexp {^(\S+) \((\S+)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin cell slack]} continue
-    if {$slack < 0.0 || $cell in $hard_blocks} {
+    if {$slack < 0.0 || $cell in $hard_blocks || ($partitions && [launched_by_partition $pin])} {
       lappend pins $pin
     }
   }
@@ -645,8 +791,7 @@ set touched 0
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  set moved [net_moved $net]
   if {!$moved} {
     foreach iterm [$net getITerms] {
       if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
@@ -710,11 +855,11 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # Violations that the router's own rounds leave, in the pin-dense rows
-# beside the top's port buffers and its hold buffers, get one more route:
-# the wires of every net that the report names are removed first. At the
-# top, 107 violations stood through 35 rounds in one attempt, and this
-# second route, tried outside the flow, cleared them; in the attempt that
-# was signed off it ended at 78 of 78 again (r19).
+# beside the top's port buffers and its hold buffers, get up to three
+# more routes: the wires of every net that the report names are removed
+# first. At the top, 107 violations stood through 35 rounds in one
+# attempt, and a second route, tried outside the flow, cleared them; in
+# the attempt that was signed off it ended at 78 of 78 again (r19).
 proc drc_report_nets {file} {
   set text [read_text $file]
   set names {}
@@ -723,8 +868,35 @@ proc drc_report_nets {file} {
   }
   return [list [regexp -all {violation type:} $text] [lsort -unique $names]]
 }
-lassign [drc_report_nets $reports/$stage.drc.rpt] violations names
-if {$violations} {
+
+# A wire that the router leaves too close to an obstruction (the top's
+# keep-out, a partition) came back to the same place in the second route:
+# net1610's M2 stayed 13 nm from the keep-out's edge in r21's second ECO
+# round, and sign-off failed on it. For such a violation each further
+# route gets a temporary obstruction over the violation's box,
+# widened by obstruction_reach on its own layer, which the router must
+# keep its spacing to; it is removed after the route.
+set obstruction_reach 0.072
+
+proc obstruction_violations {file} {
+  set boxes {}
+  set text [read_text $file]
+  set starts [lmap pair [regexp -all -inline -indices {violation type:} $text] {lindex $pair 0}]
+  lappend starts [string length $text]
+  for {set i 0} {$i + 1 < [llength $starts]} {incr i} {
+    set entry [string range $text [lindex $starts $i] [expr {[lindex $starts [expr {$i + 1}]] - 1}]]
+    if {![string match {*obstruction:*} $entry]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> x0 y0 x1 y1 layer]} {
+      error "violation against an obstruction without a box: $entry"
+    }
+    lappend boxes [list $layer $x0 $y0 $x1 $y1]
+  }
+  return [lsort -unique $boxes]
+}
+
+for {set retry 1} {$retry <= 3} {incr retry} {
+  lassign [drc_report_nets $reports/$stage.drc.rpt] violations names
+  if {!$violations} break
   set removed 0
   foreach name $names {
     set net [$block findNet $name]
@@ -737,8 +909,19 @@ if {$violations} {
       incr removed
     }
   }
-  puts "$violations routing violations left: wires removed on $removed of [llength $names] nets named, routing again"
+  set guards {}
+  foreach box [obstruction_violations $reports/$stage.drc.rpt] {
+    lassign $box layer x0 y0 x1 y1
+    set coordinates [lmap value [list [expr {$x0 - $obstruction_reach}] [expr {$y0 - $obstruction_reach}] \
+                                      [expr {$x1 + $obstruction_reach}] [expr {$y1 + $obstruction_reach}]] \
+                       {expr {round($value * $scale)}}]
+    lappend guards [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$coordinates]
+  }
+  puts "$violations routing violations left: wires removed on $removed of [llength $names] nets named, [llength $guards] temporary obstructions, routing again ($retry)"
   detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+  foreach guard $guards {
+    odb::dbObstruction_destroy $guard
+  }
 }
 
 # ----------------------------------------------------------------------------
