@@ -42,12 +42,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Port drive and load
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
-# The clock's driver is left out only while the flow writes this partition's
-# timing views, because a view counts it into every arc.
+# The drivers are left out only while the flow writes this partition's
+# timing views, because a view counts a port's driver into its arcs: the
+# clock's into every arc, and the data inputs' into their setup and hold
+# arcs, which moved by 2 to 3 ps in the bank's fast view (r22 trial).
 if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 

@@ -50,6 +50,8 @@ build/accb_top/6_final.gds: $(macro_gds_accb_top) $(macro_lefs_accb_top)
 
 # Each timing view is written in a session of its own, because a second
 # corner in the same session gives the fast view the slow clock-to-output.
+# The views read the functional SDC, which leaves the ports' drivers out
+# while they are written.
 # VIEW_SOURCE names an earlier stage for early views, which take placement
 # estimates in place of the final parasitics.
 VIEW_SOURCE ?= 6_final
@@ -62,15 +64,15 @@ build/$(1)/views/$(1).lef: build/$(1)/$(VIEW_SOURCE).odb flow/lib/views.tcl
 	mkdir -p $$(@D)
 	$$(call run_openroad,$(1),views,abstract)
 
-build/$(1)/views/$(1)_ss.lib: build/$(1)/$(VIEW_SOURCE).odb $(call view_spef,$(1),ss) flow/lib/views.tcl
+build/$(1)/views/$(1)_ss.lib: build/$(1)/$(VIEW_SOURCE).odb $(call view_spef,$(1),ss) flow/lib/views.tcl constraints/$(1).func.sdc
 	mkdir -p $$(@D)
 	$$(call run_openroad,$(1),views,timing_ss)
 
-build/$(1)/views/$(1)_tt.lib: build/$(1)/$(VIEW_SOURCE).odb $(call view_spef,$(1),ss) flow/lib/views.tcl
+build/$(1)/views/$(1)_tt.lib: build/$(1)/$(VIEW_SOURCE).odb $(call view_spef,$(1),ss) flow/lib/views.tcl constraints/$(1).func.sdc
 	mkdir -p $$(@D)
 	$$(call run_openroad,$(1),views,timing_tt)
 
-build/$(1)/views/$(1)_ff.lib: build/$(1)/$(VIEW_SOURCE).odb $(call view_spef,$(1),ff) flow/lib/views.tcl
+build/$(1)/views/$(1)_ff.lib: build/$(1)/$(VIEW_SOURCE).odb $(call view_spef,$(1),ff) flow/lib/views.tcl constraints/$(1).func.sdc
 	mkdir -p $$(@D)
 	$$(call run_openroad,$(1),views,timing_ff)
 endef
