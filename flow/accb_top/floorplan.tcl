@@ -246,17 +246,23 @@ proc place_block_pins {} {
   place_pins_along {res_valid} east $pin_layer_hor [expr {$y - 1.0}] [expr {$y - 0.2}]
 
   # res_ready selects the next state of all 128 result registers, which
-  # stand in a column 170 um tall beside the drain. From a pin at the
-  # column's foot it crossed the column through three buffers and missed
-  # setup by 5.1 ps at SS (r19), so it enters in the gap between result
-  # pins nearest the column's middle.
-  set heights [lsort -real $heights]
-  set middle  [expr {([lindex $heights 0] + [lindex $heights end]) / 2.0}]
+  # stand in a column 170 um tall in the strip beside the drain. From a pin
+  # at the column's foot it crossed the column through three buffers and
+  # missed setup by 5.1 ps at SS (r19). From a pin in the gap nearest the
+  # column's middle, its first gate still stood at the foot, beside the
+  # res_valid register that it is combined with, and the 83 um of wire
+  # down to it found no room among the column's wires: global routing sent
+  # it round the drain, two wire buffers took 139 ps, and the result
+  # registers missed setup by up to 55 ps on the route's extraction (r22).
+  # The pin therefore enters in the gap between result pins nearest the
+  # res_valid pin, where the logic that it feeds stands.
+  set heights [lsort -real [concat $heights [list [expr {$y - 1.0}] [expr {$y - 0.2}]]]]
+  set target  [expr {$y - 0.6}]
   set gap     {}
   foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
     if {$high - $low < 1.0} continue
     set centre [expr {($low + $high) / 2.0}]
-    if {$gap eq "" || abs($centre - $middle) < abs([lindex $gap 2] - $middle)} {
+    if {$gap eq "" || abs($centre - $target) < abs([lindex $gap 2] - $target)} {
       set gap [list $low $high $centre]
     }
   }
