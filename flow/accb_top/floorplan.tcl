@@ -142,6 +142,15 @@ proc place_block_macros {} {
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
   }
+  # The last M3 track west of the corner (0.027 um from its edge) takes no
+  # wire. A via from M2 to M3 on it reaches 0.013 um from the corner's M2
+  # obstruction, and the router left such vias in its final route and in
+  # every ECO route: net1610 (r21 sign-off run) and bank_slot[7] (r22),
+  # the latter moved one track along the edge by a temporary obstruction.
+  # An M3 obstruction of minimum width along the west edge closes that
+  # track alone.
+  set m3 [[ord::get_db_tech] findLayer M3]
+  odb::dbObstruction_create $block $m3 [expr {[lindex $box 0] - [$m3 getWidth]}] [lindex $box 1] [lindex $box 0] [lindex $box 3]
   # The channels between banks take no cells west of the banks' route
   # strips. Cells there were joined by repair buffers across a bank, where
   # the top has no routing layer (r18: three such nets over bank 1); the
