@@ -859,7 +859,11 @@ for {set attempt 1} {1} {incr attempt} {
 # more routes: the wires of every net that the report names are removed
 # first. At the top, 107 violations stood through 35 rounds in one
 # attempt, and a second route, tried outside the flow, cleared them; in
-# the attempt that was signed off it ended at 78 of 78 again (r19).
+# the attempt that was signed off it ended at 78 of 78 again (r19). A
+# violation against the keep-out's obstruction came back after a further
+# route (r21), and a temporary obstruction over it for the next route
+# only moved it one track along the edge (r22); the top's floorplan now
+# closes that track.
 proc drc_report_nets {file} {
   set text [read_text $file]
   set names {}
@@ -867,31 +871,6 @@ proc drc_report_nets {file} {
     lappend names $name
   }
   return [list [regexp -all {violation type:} $text] [lsort -unique $names]]
-}
-
-# A wire that the router leaves too close to an obstruction (the top's
-# keep-out, a partition) came back to the same place in the second route:
-# net1610's M2 stayed 13 nm from the keep-out's edge in r21's second ECO
-# round, and sign-off failed on it. For such a violation each further
-# route gets a temporary obstruction over the violation's box,
-# widened by obstruction_reach on its own layer, which the router must
-# keep its spacing to; it is removed after the route.
-set obstruction_reach 0.072
-
-proc obstruction_violations {file} {
-  set boxes {}
-  set text [read_text $file]
-  set starts [lmap pair [regexp -all -inline -indices {violation type:} $text] {lindex $pair 0}]
-  lappend starts [string length $text]
-  for {set i 0} {$i + 1 < [llength $starts]} {incr i} {
-    set entry [string range $text [lindex $starts $i] [expr {[lindex $starts [expr {$i + 1}]] - 1}]]
-    if {![string match {*obstruction:*} $entry]} continue
-    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> x0 y0 x1 y1 layer]} {
-      error "violation against an obstruction without a box: $entry"
-    }
-    lappend boxes [list $layer $x0 $y0 $x1 $y1]
-  }
-  return [lsort -unique $boxes]
 }
 
 for {set retry 1} {$retry <= 3} {incr retry} {
@@ -909,19 +888,8 @@ for {set retry 1} {$retry <= 3} {incr retry} {
       incr removed
     }
   }
-  set guards {}
-  foreach box [obstruction_violations $reports/$stage.drc.rpt] {
-    lassign $box layer x0 y0 x1 y1
-    set coordinates [lmap value [list [expr {$x0 - $obstruction_reach}] [expr {$y0 - $obstruction_reach}] \
-                                      [expr {$x1 + $obstruction_reach}] [expr {$y1 + $obstruction_reach}]] \
-                       {expr {round($value * $scale)}}]
-    lappend guards [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$coordinates]
-  }
-  puts "$violations routing violations left: wires removed on $removed of [llength $names] nets named, [llength $guards] temporary obstructions, routing again ($retry)"
+  puts "$violations routing violations left: wires removed on $removed of [llength $names] nets named, routing again ($retry)"
   detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
-  foreach guard $guards {
-    odb::dbObstruction_destroy $guard
-  }
 }
 
 # ----------------------------------------------------------------------------
