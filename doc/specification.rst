@@ -707,8 +707,18 @@ A partition's timing view carries no derate on the partition's own clock
 and data paths. Timed flat, hold at ``u_bank1/in_row[0]`` was 11.5 ps worse
 than on the bank's view (-5.0 ps against +6.5 ps at FF, run r19), which is
 about 5% of the bank's 176 ps clock latency and 47 ps input path there.
-After routing, the top therefore repairs hold at partition input pins to
-12 ps of slack, and elsewhere to zero.
+After routing, the top therefore repairs hold to 12 ps of slack at
+partition input pins and at its own registers launched from a partition
+(flat timing read -5.0 ps from ``u_drain/out_data[113]`` into the result
+registers where the top's ECO stage had +4.6 ps on the drain's view, run
+r21), and elsewhere to zero.
+
+A partition's timing views are written one corner a session, from its
+functional SDC with no driving cell on any port: a driver on the clock
+port adds its delay to every arc, and a driver on the data inputs gives
+every row of an input's setup and hold tables the driver's slew in place
+of the row's own (the bank's tables moved by up to 22.6 ps at SS once it
+was left out, run r22).
 
 9 ECO provisions
 ================
