@@ -120,9 +120,16 @@ build/accb_top/5_3_eco.odb: flow/accb_top/eco.tcl
 
 # The ECO stage times the nets that it touches on placement estimates,
 # which came out optimistic at the top (r19) and in the bank (r20). These
-# levels run it a second time on the first round's extraction.
-ECO_TWICE = accb_bank accb_top
-eco_last  = $(if $(filter $(1),$(ECO_TWICE)),5_4_eco,5_3_eco)
+# levels run it again on the previous round's extraction: the bank twice,
+# the top three times, since its second round split a net on its estimate
+# and left two pins over the slew limit (r22).
+ECO_ROUNDS_accb_bank  := 2
+ECO_ROUNDS_accb_drain := 1
+ECO_ROUNDS_accb_top   := 3
+eco_round_1 := 5_3_eco
+eco_round_2 := 5_4_eco
+eco_round_3 := 5_5_eco
+eco_last     = $(eco_round_$(ECO_ROUNDS_$(1)))
 
 build/%/5_3_eco.spef: build/%/5_3_eco.odb flow/lib/extract.tcl
 	$(call run_openroad,$*,extract,5_3_extract)
@@ -130,7 +137,13 @@ build/%/5_3_eco.spef: build/%/5_3_eco.odb flow/lib/extract.tcl
 build/%/5_4_eco.odb: build/%/5_3_eco.odb build/%/5_3_eco.spef flow/lib/eco.tcl
 	$(call run_openroad,$*,eco,5_4_eco)
 
-build/accb_top/5_4_eco.odb: flow/accb_top/eco.tcl
+build/%/5_4_eco.spef: build/%/5_4_eco.odb flow/lib/extract.tcl
+	$(call run_openroad,$*,extract,5_4_extract)
+
+build/%/5_5_eco.odb: build/%/5_4_eco.odb build/%/5_4_eco.spef flow/lib/eco.tcl
+	$(call run_openroad,$*,eco,5_5_eco)
+
+build/accb_top/5_4_eco.odb build/accb_top/5_5_eco.odb: flow/accb_top/eco.tcl
 
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 # Fill and final database
 # ----------------------------------------------------------------------------
 
-# The fill takes the last ECO round of its level (ECO_TWICE, Makefile). The
+# The fill takes the last ECO round of its level (ECO_ROUNDS_*, Makefile). The
 # variable is exported for the whole recipe: set in front of run_openroad it
 # reached only its first command (mkdir), and the bank's fill took the first
 # round's database in r21's first build.

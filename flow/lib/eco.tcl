@@ -4,10 +4,10 @@
 
 source flow/lib/common.tcl
 
-# The first round repairs the routed database. A level in ECO_TWICE
-# (Makefile) repairs the first round's result again, on that result's
-# extraction.
-set eco_source [dict get {5_3_eco 5_2_route 5_4_eco 5_3_eco} $stage]
+# The first round repairs the routed database. A level with more rounds
+# (ECO_ROUNDS_*, Makefile) repairs each round's result again, on that
+# result's extraction.
+set eco_source [dict get {5_3_eco 5_2_route 5_4_eco 5_3_eco 5_5_eco 5_4_eco} $stage]
 load_stage $eco_source {SS FF}
 
 set block [ord::get_db_block]
@@ -480,6 +480,32 @@ proc in_macro {x y} {
   return [expr {[macro_at $x $y] ne ""}]
 }
 
+# Placement blockages that take no cells, in microns: at the top, the
+# channels between banks and the keep-out
+set blockage_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend blockage_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    {expr {$value / double($scale)}}]
+}
+
+# Whether a cell may stand at a point: outside every widened macro and
+# every placement blockage
+proc open_site {x y} {
+  global blockage_boxes
+  if {[in_macro $x $y]} {
+    return 0
+  }
+  foreach box $blockage_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Manhattan legs of a path of corners {x y x y ...}
 proc path_legs {points} {
   set legs {}
@@ -558,8 +584,26 @@ proc relief_point {dx dy tx ty} {
   }
   if {$best ne ""} {
     lassign [path_middle $best] x y
-    if {![in_macro $x $y]} {
+    if {[open_site $x $y]} {
       return [list $x $y]
+    }
+    # A way round a bank runs through a channel between banks, which takes
+    # no cells: the buffer then goes to the way's corner nearest its
+    # middle, at the channel's end. At the top, the second ECO round left
+    # wire3330/A at 0.4739 ns on a BUFx24's wire from the vertical channel
+    # round bank 0 to the staging strip (r22).
+    set half [expr {[path_length $best] / 2.0}]
+    set along 0.0
+    set corners {}
+    foreach leg [lrange [path_legs $best] 0 end-1] {
+      lassign $leg x0 y0 x1 y1 length
+      set along [expr {$along + $length}]
+      if {[open_site $x1 $y1]} {
+        lappend corners [list [expr {abs($along - $half)}] $x1 $y1]
+      }
+    }
+    if {[llength $corners]} {
+      return [lrange [lindex [lsort -real -index 0 $corners] 0] 1 2]
     }
   }
   return [point_outside $dx $dy $x $y]

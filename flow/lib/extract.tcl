@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
-set source [dict get {5_2_extract 5_2_route 5_3_extract 5_3_eco} $stage]
+set source [dict get {5_2_extract 5_2_route 5_3_extract 5_3_eco 5_4_extract 5_4_eco} $stage]
 read_db $build/$source.odb
 
 # Extraction runs in a session of its own because it drops the router's
