@@ -244,8 +244,30 @@ foreach net $enable_nets {
 puts "scan enable: $split_buffers buffers on $split_nets of [llength $enable_nets] nets"
 
 # A margin of 10% stands in for the routing that the new buffers have yet
-# to get.
+# to get. repair_design judges each net on its placement estimate, which
+# does not see a wire's way round a bank: at the top, the second round
+# split wire3330's input net (0.3925 ns extracted) with a BUFx24 beside
+# its driver, the third split it again, and the wire round bank 0 stayed
+# at 0.462 ns in the final stage (r22). The third round therefore leaves
+# each net over the limit on the extraction to the sizing and relief
+# below, which read the extraction, and keeps repair_design off it.
+set held_nets {}
+if {$stage eq "5_5_eco"} {
+  report_check_types -max_slew -violators -digits 3 > $reports/$stage.held.rpt
+  foreach line [split [read_text $reports/$stage.held.rpt] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {[llength $net]} { lappend held_nets $net }
+  }
+  if {[llength $held_nets]} {
+    set_dont_touch $held_nets
+  }
+  puts "repair_design kept off [llength $held_nets] nets over the slew limit on the extraction"
+}
 repair_design -slew_margin 10 -cap_margin 10
+if {[llength $held_nets]} {
+  unset_dont_touch $held_nets
+}
 hold_test_ports
 
 # repair_design judges a net on its placement estimate, so a routed net
