@@ -253,10 +253,20 @@ Every top pin that feeds a partition pin is placed at the height of that
 pin: ``arr_sum[256b+i]`` beside ``in_sum[i]`` of ``u_bank<b>``, and
 ``res_data[i]`` beside ``out_data[i]`` of ``u_drain``. ``res_valid``
 sits beside ``out_valid``, at the foot of the result column, and
-``res_ready`` in the gap between result pins nearest the column's middle,
-since it selects the next state of all 128 result registers in that
-170 um column. From the column's foot it ran through three buffers in
-series and missed setup by 5.1 ps at SS (run r19). The row fields and
+``res_ready`` in the gap between result pins nearest ``res_valid``'s
+pin. It selects the next state of all 128 result registers in that
+170 um column, through a gate that stands at the column's foot beside
+the ``res_valid`` register. From the foot it ran through three buffers
+in series and missed setup by 5.1 ps at SS (run r19); from the gap
+nearest the column's middle (runs r20 to r22a) the 83 um of wire down
+to that gate found no room among the column's wires, global routing
+sent it round the drain, and the result registers missed setup by up to
+55 ps on the route's extraction (run r22a). Back at the foot, with the
+ECO stage of r22, they keep +12.1 ps at SS in the final stage (run r22).
+The keep-out's west edge also closes the last M3 track beside it: a via
+from M2 to M3 there reaches 0.013 um from the keep-out's M2 obstruction,
+which the router left in its final route (r22a) and in its ECO routes
+(r21). The row fields and
 ``arr_ready`` sit in the channel between banks 1 and 2. Exponents enter on
 the north edge above the vertical channel. Clocks, resets, the ring and the
 scan pins are on the south edge east of the banks (58.4 um, 1,216 M5
