@@ -32,16 +32,16 @@ accb_drain,wire_length_um,178892
 accb_top,bench_cycles,27621
 accb_top,bench_drain_cycles,544
 accb_top,bench_rows_per_kcycle,912
-accb_top,cell_area_um2,2940.93
+accb_top,cell_area_um2,2935.29
 accb_top,core_area_um2,98590
 accb_top,die_area_um2,98724.1
 accb_top,excepted_endpoints,1308
 accb_top,exceptions,20
-accb_top,hold_slack_ns,0.004627
+accb_top,hold_slack_ns,0.00337
 accb_top,max_delays_ns,10.8888
 accb_top,period_ns,0.8888
-accb_top,power_mw,370.868
-accb_top,setup_slack_ns,0.008748
+accb_top,power_mw,370.56
+accb_top,setup_slack_ns,0.014029
 accb_top,synth_cells,11911
-accb_top,timed_endpoints,22732
-accb_top,wire_length_um,229253
+accb_top,timed_endpoints,22756
+accb_top,wire_length_um,227369

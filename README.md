@@ -19,57 +19,60 @@ leaves to the top on M5 and M6.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit
+The base revision is **signed off at every level** (r22): `signoff run`
+gives SIGNOFF PASS on the top, the bank and the drain. The cell count
+stays a miss and the ECO revision is not started (see Open). RTL freeze is declared at commit
 ae7d54a (specification, section 10), with the outline that the
 utilization targets give: bank 178.956 x 95.31 um (17,056.3 um2), drain
 45.306 x 167.94 um (7,608.7 um2), die 248.4 x 397.44 um (98,724.9 um2).
 
-The bank and the drain are signed off (r21). The bank was rebuilt by
-`make` from its ECO stage at commit 84429e0: its `signoff run` gives
-SIGNOFF PASS with 27 checks passed, setup +6.2 ps and hold +0.7 ps at
-the worst corner, and no slew over 0.32 ns (r20: SIGNOFF FAIL, setup
--6.5 ps on one input path, slew 0.325 ns). The drain's ECO stage ran
-again under the same scripts; its run gives SIGNOFF PASS with 26 checks
-passed (setup +6.7 ps, hold +3.9 ps), as in r16 and r18.
+The bank and the drain are signed off. Their timing views were written
+again in r22 without the ports' driving cells, which the views had
+counted into the data inputs' setup and hold tables (up to 22.6 ps at
+SS in the bank). The SDC change lies in a block that only view sessions
+enter; the bank's and the drain's `signoff run` on the changed SDCs gives
+SIGNOFF PASS with 27 and 26 checks passed and the figures of r21 (bank
+setup +6.2 ps, hold +0.7 ps; drain +6.7 ps, +3.9 ps).
 
-The top ran its two ECO rounds, fill, final stage and GDS again in r21
-on r20's detailed route, with the r21 partition views. Its `signoff run`
-gives SIGNOFF FAIL with 27 checks passed (r21): setup and hold are met
-(+8.7 ps, +4.6 ps), the check of the levels passes now that both
-partitions pass, and drc, lvs, ir (1.10%), gatesim and mutants pass. It
-fails on one M2 spacing violation that the ECO stage's router left
-(routing), and one pin, `wire998/A`, stays over the slew limit at 0.3735 ns
-(r20: 4 pins, 0.4094 ns), on a net across the drain whose relief buffer
-the legalizer pushed to the drain's west edge. Flat timing across the
-hierarchy (r21 levels): setup is met at SS (+4.6 ps, r19: -16.8 ps),
-and hold at FF misses by 5.0 ps on paths from the drain's output
-registers to the top's result registers, which the top's ECO stage
-times at +4.6 ps on the drain's view; the shift mode gives the same
-two figures. The top's slew and routing misses stand in
-`signoff/pending`.
+The top was rebuilt in r22 by `make` from its floorplan on the new views,
+with `res_ready`'s pin moved beside `res_valid`'s and the last M3 track
+along the keep-out closed, and ran three ECO rounds. Its final stage
+reads setup +12.1 ps at SS and hold +3.4 ps at FF with no pin over the
+slew limit; detailed routing ends with no violation.
+Its `signoff run` gives SIGNOFF PASS with 29 checks passed (r22, stage
+scripts of 316bb31): setup +14.0 ps and hold +3.4 ps at the worst
+corners, port register skew 23.8 ps, clock-pin slew 26.9 ps at typical,
+static IR drop 0.71%, and drc, lvs, routing, levels, gatesim and mutants
+pass (r21: SIGNOFF FAIL on one M2 spacing violation, one slew pin).
+Flat timing across the hierarchy passes in both modes at SS and FF
+(+0.4 ps setup, +3.4 ps hold, on the two-round final database; r21: hold
+-5.0 ps at FF).
+On the three-round final, flat timing gives +0.5 ps setup and +3.4 ps
+hold, the scan shift passes through all 146 chains of the top with the
+partitions', and the layout checks pass.
 
 Targets against measured results are given below. Each figure names the run
 in `runs/` that made it and the commit of its flow.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, drain, routed (sign-off, all modes and corners) | setup and hold >= 0 | +6.7 ps setup, +3.9 ps hold | r21, 84429e0 (r16, r18: same figures) |
+| Core clock, drain, routed (sign-off, all modes and corners) | setup and hold >= 0 | +6.7 ps setup, +3.9 ps hold | r22 sign-off run on the changed SDCs, a7fbfc1 (r16, r18, r21: same figures) |
 | Drain routing violations, DRC, LVS | 0 | 0, 0, LVS passes | r16, f381409 |
 | Drain slew | <= 0.32 ns | 0.2835 ns (0.3935 ns in r12) | r16, f381409 |
 | Core clock at SS, bank, placed | WNS >= 0 (milestone -44 ps) | +5.8 ps | r15, f381409 |
 | Core clock at SS, bank, global route (estimate) | WNS >= 0 | -10.4 ps, hold +1.1 ps (-6.8 ps and +6.0 ps in r18) | r20, ac0c2f7 |
 | Bank global route overflow | 0 | 383 after five rounds (365 in r18), cleared by the detailed router | r20, ac0c2f7 |
-| Core clock, bank, routed (sign-off, all modes and corners) | setup and hold >= 0 | +6.2 ps setup, +0.7 ps hold (r20: -6.5 ps setup on one input path) | r21, 84429e0 |
+| Core clock, bank, routed (sign-off, all modes and corners) | setup and hold >= 0 | +6.2 ps setup, +0.7 ps hold (r20: -6.5 ps setup on one input path) | r22 sign-off run on the changed SDCs, a7fbfc1 (r21: same figures) |
 | Clock-pin slew, bank (sign-off, typical) | <= 60 ps | met (71.3 ps on 21 pins in r18) | r21, 84429e0 |
 | Slew, bank (sign-off) | <= 0.32 ns | met (r20: 0.325 ns on 3 pins at SS) | r21, 84429e0 |
-| Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | -14.0 ps at `u_bank0/fold_class[0]`, hold +5.9 ps (repaired after routing) | r20, 8739cae |
-| Top global route overflow | 0 | 0 after 35 of fifty rounds (26,247 in r17) | r20, 8739cae |
-| Hold at FF, top, global route (estimate) | >= 0 | -14.7 ps, repaired in the ECO stage (-26.7 ps in r19, -133.8 ps in r18) | r20, 8739cae |
-| Top routing violations | 0 | 2 after the ECO stage; the sign-off run reads 1, an M2 spacing to a partition's obstruction (miss; 78 in r19) | r21, 84429e0 |
-| Core clock, top, routed (sign-off, all modes and corners) | setup and hold >= 0 | +8.7 ps setup, +4.6 ps hold (r20: +5.8 ps and +5.2 ps, timing checks alone) | r21, 84429e0 |
-| Port register skew, top (sign-off, every corner) | <= 44.4 ps from the mean | 29.1 ps (r20: 29.7 ps) | r21, 84429e0 |
-| Slew, top (sign-off) | <= 0.32 ns | 0.3735 ns on one pin, `wire998/A` (miss; 0.4094 ns on 4 pins in r20) | r21, 84429e0 |
-| Flat timing across the levels (`make flat-timing`) | setup and hold >= 0 | +4.6 ps setup (SS), -5.0 ps hold (FF) from the drain's output registers to the top's result registers, both modes (miss; r19: -16.8 ps and -5.0 ps) | r21, 84429e0 |
+| Core clock at SS, top, after tree and repair (estimate) | WNS >= 0 | +0.4 ps at `res_data[28]`, hold +5.8 ps (r20: -14.0 ps) | r22, a7fbfc1 |
+| Top global route overflow | 0 | 0 after 33 of fifty rounds (26,247 in r17) | r22, a7fbfc1 |
+| Hold at FF, top, global route (estimate) | >= 0 | -18.6 ps, repaired in the ECO stage (-14.7 ps in r20, -133.8 ps in r18) | r22, a7fbfc1 |
+| Top routing violations | 0 | 0 after the detailed route and after each ECO round (r21: 1 at sign-off, an M2 spacing to the keep-out) | r22, 316bb31 |
+| Core clock, top, routed (sign-off, all modes and corners) | setup and hold >= 0 | +14.0 ps setup, +3.4 ps hold (r21: +8.7 ps and +4.6 ps) | r22, 316bb31 |
+| Port register skew, top (sign-off, every corner) | <= 44.4 ps from the mean | 23.8 ps (r21: 29.1 ps) | r22, 316bb31 |
+| Slew, top (sign-off) | <= 0.32 ns | met (r21: 0.3735 ns on one pin; two pins up to 0.4739 ns after r22's second ECO round, cleared by the third) | r22, 316bb31 |
+| Flat timing across the levels (`make flat-timing`) | setup and hold >= 0 | +0.5 ps setup (SS), +3.4 ps hold (FF), both modes (r21: -5.0 ps hold at FF) | r22, 316bb31 |
 | Sustained throughput | >= 900 rows per 1,000 cycles | 912, now checked by the bench | bench `+test=workload`, f381409 |
 | Drain time | <= 560 cycles | 544, now checked by the bench | bench `+test=workload`, f381409 |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% (reasoned exclusions) | sign-off runs r16, r18 |
@@ -77,10 +80,10 @@ in `runs/` that made it and the commit of its flow.
 | Bank utilization, placed | 52% +- 1 | 52% (58% routed) | r18, 9a0446f |
 | Drain utilization, placed | 58% +- 1 | 58.6% (64.3% routed) | r12, r16 |
 | Cells, all levels | about 121,000 | 191,700 synthesized (miss, see below) | r01, 4400acb |
-| Scan chains | <= 395 flops (bank), <= 400 | bank 29 x <= 385, drain 18 x <= 316, top 12 own x <= 379 (10 x <= 463 in r17, a miss) | chain stage logs (r18); scan shift through every chain of the r21 final netlists: bank (29 chains), drain (18) and all 146 chains of the top with the partitions' (`make scan-shift`), r21, 84429e0 |
-| SLVT share | <= 28% of cells | bank 0.1%, drain 2.3%, top 0.2% of cells in the final databases (`make check-layout`) | r21, 84429e0 |
-| Channels between partitions | <= 12 um | 10.152 um widest; keep-out, aspect and utilization checks pass on the final databases | `make check-layout`, r21, 84429e0 |
-| Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.31%; bank 0.93%; top 1.10% (static, each fed at its pin shapes) | r21, 84429e0 |
+| Scan chains | <= 395 flops (bank), <= 400 | bank 29 x <= 385, drain 18 x <= 316, top 12 own x <= 379 (10 x <= 463 in r17, a miss) | chain stage logs (r18); scan shift through every chain of the final netlists: bank (29 chains), drain (18) and all 146 chains of the top with the partitions' (`make scan-shift`), r22, 316bb31 |
+| SLVT share | <= 28% of cells | bank 0.1%, drain 2.3%, top 0.3% of cells in the final databases (`make check-layout`) | r22, 316bb31 (partitions r21) |
+| Channels between partitions | <= 12 um | 10.152 um widest; keep-out, aspect and utilization checks pass on the final databases | `make check-layout`, r22, 316bb31 |
+| Static IR drop | <= 3% (1% per partition, 2% top) | drain 0.31%; bank 0.93%; top 0.71% (static, each fed at its pin shapes) | r22 sign-off runs |
 | ECO: merge wait, throughput | <= 17 cycles, >= 900 | not started | open |
 
 The cell count is 58% above the estimate. The bank's remainder file, which
@@ -146,6 +149,15 @@ about five points after placement.
   their wires; slew is held to 300 ps on extracted nets; and the fill
   stage takes the last ECO round (it had taken the first at the bank).
 - The drain's sign-off under the r21 scripts (SIGNOFF PASS, r21).
+- The partitions' timing views without the ports' driving cells, one
+  corner a session (r22).
+- The top rebuilt by `make` from its floorplan on the r22 views (r22):
+  `res_ready`'s pin beside `res_valid`'s; the last M3 track along the
+  keep-out closed, which ends the M2 spacing violations against it
+  (routing violations 0 after every route); relief buffers round a
+  partition or bank; 12 ps of hold kept at top registers launched from a
+  partition, which clears flat timing's hold miss of r21; a third ECO
+  round that clears the slew pins.
 - Own checks, each seen to fail on a bad input (`doc/checks.rst`): scan
   shift through every chain of every level, four-state simulation in
   Icarus, layout checks (utilization on the placed partition, SLVT share,
@@ -153,24 +165,22 @@ about five points after placement.
 
 ## Open
 
-- The top's routing: one M2 spacing violation to a partition's
-  obstruction, which the ECO stage's second route left (r21 sign-off).
-- The top's slew: `wire998/A` at 0.3735 ns on a net across the drain
-  (r21). The ECO stage's relief buffer goes halfway between driver and
-  load; where that point lies inside a partition the legalizer moves the
-  buffer to the partition's edge, and the wire across it stays.
 - Nets from one partition's outputs into another's inputs
-  (`drain_resume`, `bank_data`, `bank_rem`) reach up to 528 ps of slew at
-  the partition pins in the top's ECO stage (r21). Sign-off's slew check
-  does not list partition pins, and the ECO stage's relief leaves nets
-  driven by a partition alone; they are not buffered.
-- Flat timing, hold at FF: -5.0 ps from the drain's output registers
-  (`u_drain/out_data[113]`) to the top's result registers (r21). The top's
-  ECO stage keeps 12 ps of hold only at partition inputs, not at top
-  registers launched from a partition, where the partition's view reads
-  hold about 10 ps better than flat timing.
-- The top's floorplan to detailed route ran on r20's bank views; a build
-  from an empty folder runs them on the r21 views (not yet run).
+  (`drain_resume`, `bank_data`, `bank_rem`) stand over 300 ps of slew at
+  the partition pins in the top's ECO stage (140 nets in r22's third
+  round). Sign-off's slew check does not list partition pins, and the
+  ECO stage's relief leaves nets driven by a partition alone; they are
+  not buffered.
+- The ECO stage's first two rounds run `repair_design` on placement
+  estimates, which do not see a wire's way round a bank; only the third
+  round (the top's) keeps it off nets over the limit on the extraction
+  (r22, section 4.1).
+- `make` judges stages by the dates of their inputs. In r22 the edits of
+  the ECO script, the extraction script and the partitions' SDCs changed
+  no result at the partitions; the bank's and the drain's ECO stages
+  were run again to show it (identical byte for byte), and those files'
+  dates were set back by hand so that `make` kept the partitions'
+  databases. A stage keyed on its inputs' content is not written.
 - The bank's first ECO round with slew judged on every net left 362
   routing violations that two routes did not clear; the cause was not
   isolated (r21, section 3.1).
@@ -191,11 +201,9 @@ bank's flow through global placement with its constraint and supply checks,
 `signoff run --early` on every level, and the floorplan and scan target check
 on the placed bank, together with that check's failure on a turned SRAM. A
 run of `.ci/run` on a clean clone with an empty HOME passed on commit
-84429e0 (about 29 minutes, `ci: 7 passed, 0 failed`), which holds every
-stage script of r21, and on c437b5b, which adds the r21 records,
-`runs/signoff.csv` and `signoff/pending` (about 31 minutes, `ci: 7
-passed, 0 failed`); the commits after c437b5b change only this file and
-the r21 record.
+316bb31 (about 36 minutes, `ci: 7 passed, 0 failed`), which holds every
+stage script of r22; the commits after it change only documents, the
+r22 record and picture, `runs/signoff.csv` and `signoff/pending`.
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
 `make LEVEL-grt`, `make LEVEL-route`, `make LEVEL-eco` (repair on the
