@@ -176,11 +176,17 @@ about five points after placement.
   round (the top's) keeps it off nets over the limit on the extraction
   (r22, section 4.1).
 - `make` judges stages by the dates of their inputs. In r22 the edits of
-  the ECO script, the extraction script and the partitions' SDCs changed
-  no result at the partitions; the bank's and the drain's ECO stages
-  were run again to show it (identical byte for byte), and those files'
-  dates were set back by hand so that `make` kept the partitions'
-  databases. A stage keyed on its inputs' content is not written.
+  the ECO script, the extraction script and the partitions' SDCs change
+  no result at the partitions, and those files' dates were set back by
+  hand so that `make` kept the partitions' databases. For the ECO
+  script's first edits (cdd53c7, a7fbfc1) the bank's and the drain's ECO
+  stages were run again to show it (identical byte for byte); the later
+  ones act only in the top's third round or on relief points inside a
+  macro, which the partitions' ECO stages did not meet. A stage keyed on
+  its inputs' content is not written.
+- A from-empty run of `make signoff` with the r22 scripts has not been
+  made: the top was rebuilt by `make` from its floorplan, and the
+  partitions' databases were kept from r21.
 - The bank's first ECO round with slew judged on every net left 362
   routing violations that two routes did not clear; the cause was not
   isolated (r21, section 3.1).
