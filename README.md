@@ -208,8 +208,9 @@ bank's flow through global placement with its constraint and supply checks,
 on the placed bank, together with that check's failure on a turned SRAM. A
 run of `.ci/run` on a clean clone with an empty HOME passed on commit
 316bb31 (about 36 minutes, `ci: 7 passed, 0 failed`), which holds every
-stage script of r22; the commits after it change only documents, the
-r22 record and picture, `runs/signoff.csv` and `signoff/pending`.
+stage script of r22, and on 80e8c10, which adds the r22 record, picture,
+`runs/signoff.csv` and `signoff/pending` (about 31 minutes, the same
+result); the commits after it change only this file.
 
 Other targets: `make place`, `make LEVEL-place`, `make LEVEL-cts`,
 `make LEVEL-grt`, `make LEVEL-route`, `make LEVEL-eco` (repair on the
