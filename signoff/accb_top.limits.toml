@@ -73,3 +73,8 @@ min = 900
 [[goal]]
 figure = "bench_drain_cycles"
 max = 560
+
+# Outline at RTL freeze: bank stack, drain, keep-out, aspect 1.6
+[[goal]]
+figure = "die_area_um2"
+max = 98725
