@@ -44,12 +44,41 @@ $(KIT):
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Stage keys and threads
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of an input or a setting changes, and
+# kept when only a date does, so that a new checkout keeps a finished build
+# folder. Each stage depends on a key file in build/LEVEL/keys that holds a
+# hash of its inputs and is rewritten only when that hash changes. A stage's
+# output is an input of the next stage's key, so a stage that is redone
+# with the same result leaves the stages after it standing.
+.PHONY: FORCE
+
+# Results repeat exactly only at a fixed thread count, so each level has
+# its own, and it is part of every key of that level.
+THREADS_accb_bank  ?= 8
+THREADS_accb_drain ?= 4
+THREADS_accb_top   ?= 8
+level_threads = $(or $(THREADS_$(1)),$(THREADS))
+
+# stage_key LEVEL SETTINGS
+stage_key = @STAGE_VARS="threads=$(call level_threads,$(1)) $(2)" scripts/stage_key.sh $@ $(filter-out FORCE,$^)
+
+# Every OpenROAD stage reads the common procs, the level's setup and its
+# functional constraints, and the top also the partitions' views.
+level_inputs = flow/lib/common.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc \
+  $(if $(filter accb_top,$(1)),$(VIEWS))
+
+# ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
 
-# run_openroad LEVEL SCRIPT STAGE
+# run_openroad LEVEL SCRIPT STAGE [ENVIRONMENT]
 run_openroad = mkdir -p build/$(1)/logs build/$(1)/reports && \
-  DESIGN=$(1) STAGE=$(3) $(OPENROAD) flow/lib/$(2).tcl 2>&1 | tee build/$(1)/logs/$(3).log
+  $(4) DESIGN=$(1) STAGE=$(3) THREADS=$(call level_threads,$(1)) \
+  openroad -threads $(call level_threads,$(1)) -no_init -no_splash -exit flow/lib/$(2).tcl 2>&1 | \
+  tee build/$(1)/logs/$(3).log
 
 # Each level depends only on the sources that its setup.tcl reads, so that a
 # change in the top's RTL leaves the partitions' databases standing.
@@ -59,91 +88,93 @@ RTL_accb_drain := $(RTL_COMMON) $(wildcard rtl/accb_drain*.sv)
 RTL_accb_top   := $(RTL)
 
 .SECONDEXPANSION:
-build/%/1_synth.v: flow/lib/synth.tcl flow/%/setup.tcl $$(RTL_$$*) $(KIT)
+
+# Synthesis
+build/%/1_synth.v: build/%/keys/1_synth.key
 	mkdir -p $(@D)/logs $(@D)/reports
-	DESIGN=$* $(YOSYS) -q -l $(@D)/logs/1_synth.log -c flow/lib/synth.tcl
+	DESIGN=$* THREADS=$(call level_threads,$*) $(YOSYS) -q -l $(@D)/logs/1_synth.log -c flow/lib/synth.tcl
 
-build/%/2_1_floorplan.odb: build/%/1_synth.v flow/lib/floorplan.tcl flow/%/setup.tcl flow/%/floorplan.tcl constraints/%.func.sdc $(FLOW_LIB)
-	$(call run_openroad,$*,floorplan,2_1_floorplan)
+build/%/keys/1_synth.key: flow/lib/synth.tcl flow/%/setup.tcl $$(RTL_$$*) $(KIT) FORCE
+	$(call stage_key,$*)
 
-build/%/2_2_scan.odb: build/%/2_1_floorplan.odb flow/lib/scan.tcl
-	$(call run_openroad,$*,scan,2_2_scan)
+# stage_rule OUTPUT SCRIPT STAGE INPUT [FILES]: one OpenROAD stage of every
+# level, on the output of the stage before it and the files it reads
+define stage_rule
+build/%/$(1): build/%/keys/$(3).key
+	$$(call run_openroad,$$*,$(2),$(3))
 
-build/%/2_3_macros.odb: build/%/2_2_scan.odb flow/lib/macros.tcl
-	$(call run_openroad,$*,macros,2_3_macros)
+build/%/keys/$(3).key: build/%/$(4) flow/lib/$(2).tcl $(5) $$$$(call level_inputs,$$$$*) FORCE
+	$$(call stage_key,$$*)
+endef
 
-build/%/2_4_pins.odb: build/%/2_3_macros.odb flow/lib/pins.tcl
-	$(call run_openroad,$*,pins,2_4_pins)
+# Floorplan
+$(eval $(call stage_rule,2_1_floorplan.odb,floorplan,2_1_floorplan,1_synth.v))
+$(eval $(call stage_rule,2_2_scan.odb,scan,2_2_scan,2_1_floorplan.odb))
+$(eval $(call stage_rule,2_3_macros.odb,macros,2_3_macros,2_2_scan.odb,flow/%/floorplan.tcl))
+$(eval $(call stage_rule,2_4_pins.odb,pins,2_4_pins,2_3_macros.odb,flow/%/floorplan.tcl))
+$(eval $(call stage_rule,2_5_tap.odb,tap,2_5_tap,2_4_pins.odb))
+$(eval $(call stage_rule,2_floorplan.odb,pdn,2_floorplan,2_5_tap.odb,flow/%/floorplan.tcl))
 
-build/%/2_5_tap.odb: build/%/2_4_pins.odb flow/lib/tap.tcl
-	$(call run_openroad,$*,tap,2_5_tap)
+# Placement
+$(eval $(call stage_rule,3_1_gplace.odb,gplace,3_1_gplace,2_floorplan.odb))
+$(eval $(call stage_rule,3_2_chains.odb,chains,3_2_chains,3_1_gplace.odb))
+$(eval $(call stage_rule,3_3_resize.odb,resize,3_3_resize,3_2_chains.odb))
+$(eval $(call stage_rule,3_place.odb,dplace,3_place,3_3_resize.odb))
 
-build/%/2_floorplan.odb: build/%/2_5_tap.odb flow/lib/pdn.tcl
-	$(call run_openroad,$*,pdn,2_floorplan)
+# Clock tree, with the top's own clock plan
+$(eval $(call stage_rule,4_1_cts.odb,cts,4_1_cts,3_place.odb,$$$$(clock_plan_$$$$*)))
+$(eval $(call stage_rule,4_2_repair.odb,repair,4_2_repair,4_1_cts.odb))
+clock_plan_accb_top := flow/accb_top/clock.tcl flow/accb_top/floorplan.tcl
 
-build/%/3_1_gplace.odb: build/%/2_floorplan.odb flow/lib/gplace.tcl
-	$(call run_openroad,$*,gplace,3_1_gplace)
+# Routing
+$(eval $(call stage_rule,5_1_grt.odb,grt,5_1_grt,4_2_repair.odb))
+$(eval $(call stage_rule,5_2_route.odb,drt,5_2_route,5_1_grt.odb))
 
-build/%/3_2_chains.odb: build/%/3_1_gplace.odb flow/lib/chains.tcl
-	$(call run_openroad,$*,chains,3_2_chains)
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
 
-build/%/3_3_resize.odb: build/%/3_2_chains.odb flow/lib/resize.tcl
-	$(call run_openroad,$*,resize,3_3_resize)
-
-build/%/3_place.odb: build/%/3_3_resize.odb flow/lib/dplace.tcl
-	$(call run_openroad,$*,dplace,3_place)
-
-build/%/4_1_cts.odb: build/%/3_place.odb flow/lib/cts.tcl
-	$(call run_openroad,$*,cts,4_1_cts)
-
-# The top's own clock plan is part of its tree stage.
-build/accb_top/4_1_cts.odb: flow/accb_top/clock.tcl
-
-build/%/4_2_repair.odb: build/%/4_1_cts.odb flow/lib/repair.tcl
-	$(call run_openroad,$*,repair,4_2_repair)
-
-build/%/5_1_grt.odb: build/%/4_2_repair.odb flow/lib/grt.tcl
-	$(call run_openroad,$*,grt,5_1_grt)
-
-build/%/5_2_route.odb: build/%/5_1_grt.odb flow/lib/drt.tcl
-	$(call run_openroad,$*,drt,5_2_route)
-
-build/%/5_2_route.spef: build/%/5_2_route.odb flow/lib/extract.tcl
-	$(call run_openroad,$*,extract,5_2_extract)
-
-# Repair of the last setup and slew misses on the routed database
-build/%/5_3_eco.odb: build/%/5_2_route.odb build/%/5_2_route.spef flow/lib/eco.tcl
-	$(call run_openroad,$*,eco,5_3_eco)
-
-# The top rebalances its own clock plan in the ECO stage.
-build/accb_top/5_3_eco.odb: flow/accb_top/eco.tcl
-
+# Each round repairs the database before it on that database's extraction.
 # The ECO stage times the nets that it touches on placement estimates,
-# which came out optimistic at the top (r19) and in the bank (r20). These
-# levels run it again on the previous round's extraction: the bank twice,
-# the top three times, since its second round split a net on its estimate
-# and left two pins over the slew limit (r22).
+# which came out optimistic at the top (r19) and in the bank (r20), so some
+# levels repair their own result again. This table is the only list of the
+# rounds: the round's database, then the database that it repairs.
+ECO_ROUND_1 := 5_3_eco 5_2_route
+ECO_ROUND_2 := 5_4_eco 5_3_eco
+ECO_ROUND_3 := 5_5_eco 5_4_eco
+
 ECO_ROUNDS_accb_bank  := 2
 ECO_ROUNDS_accb_drain := 1
 ECO_ROUNDS_accb_top   := 3
-eco_round_1 := 5_3_eco
-eco_round_2 := 5_4_eco
-eco_round_3 := 5_5_eco
-eco_last     = $(eco_round_$(ECO_ROUNDS_$(1)))
+eco_last = $(firstword $(ECO_ROUND_$(ECO_ROUNDS_$(1))))
 
-build/%/5_3_eco.spef: build/%/5_3_eco.odb flow/lib/extract.tcl
-	$(call run_openroad,$*,extract,5_3_extract)
+# The top rebalances its own clock plan in each round.
+eco_plan_accb_top := flow/accb_top/eco.tcl
 
-build/%/5_4_eco.odb: build/%/5_3_eco.odb build/%/5_3_eco.spef flow/lib/eco.tcl
-	$(call run_openroad,$*,eco,5_4_eco)
+# extraction DATABASE: its parasitics, written beside it
+empty :=
+space := $(empty) $(empty)
+extract_stage = $(subst $(space),_,$(wordlist 1,2,$(subst _, ,$(1))))_extract
+define extraction
+build/%/$(1).spef: build/%/keys/$(call extract_stage,$(1)).key
+	$$(call run_openroad,$$*,extract,$(call extract_stage,$(1)),EXTRACT_INPUT=$(1))
 
-build/%/5_4_eco.spef: build/%/5_4_eco.odb flow/lib/extract.tcl
-	$(call run_openroad,$*,extract,5_4_extract)
+build/%/keys/$(call extract_stage,$(1)).key: build/%/$(1).odb flow/lib/extract.tcl $$$$(call level_inputs,$$$$*) FORCE
+	$$(call stage_key,$$*,input=$(1))
+endef
 
-build/%/5_5_eco.odb: build/%/5_4_eco.odb build/%/5_4_eco.spef flow/lib/eco.tcl
-	$(call run_openroad,$*,eco,5_5_eco)
+# eco_round ROUND DATABASE REPAIRED
+define eco_round
+build/%/$(2).odb: build/%/keys/$(2).key
+	$$(call run_openroad,$$*,eco,$(2),ECO_INPUT=$(3) ECO_ROUND=$(1))
 
-build/accb_top/5_4_eco.odb build/accb_top/5_5_eco.odb: flow/accb_top/eco.tcl
+build/%/keys/$(2).key: build/%/$(3).odb build/%/$(3).spef flow/lib/eco.tcl $$$$(eco_plan_$$$$*) \
+  $$$$(call level_inputs,$$$$*) FORCE
+	$$(call stage_key,$$*,round=$(1) input=$(3))
+endef
+
+$(foreach round,1 2 3,$(eval $(call eco_round,$(round),$(word 1,$(ECO_ROUND_$(round))),$(word 2,$(ECO_ROUND_$(round))))))
+$(foreach round,1 2 3,$(eval $(call extraction,$(word 2,$(ECO_ROUND_$(round))))))
 
 
 # ----------------------------------------------------------------------------

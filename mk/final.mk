@@ -6,17 +6,20 @@
 # Fill and final database
 # ----------------------------------------------------------------------------
 
-# The fill takes the last ECO round of its level (ECO_ROUNDS_*, Makefile). The
-# variable is exported for the whole recipe: set in front of run_openroad it
-# reached only its first command (mkdir), and the bank's fill took the first
-# round's database in r21's first build.
-build/%/6_1_fill.odb: build/%/$$(call eco_last,$$*).odb flow/lib/fill.tcl
-	export ECO_LAST=$(call eco_last,$*) && $(call run_openroad,$*,fill,6_1_fill)
+# The fill takes the last ECO round of its level (ECO_ROUNDS_*, Makefile).
+build/%/6_1_fill.odb: build/%/keys/6_1_fill.key
+	$(call run_openroad,$*,fill,6_1_fill,ECO_LAST=$(call eco_last,$*))
+
+build/%/keys/6_1_fill.key: build/%/$$(call eco_last,$$*).odb flow/lib/fill.tcl $$(call level_inputs,$$*) FORCE
+	$(call stage_key,$*,last=$(call eco_last,$*))
 
 FINAL_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_ss.spef 6_final_ff.spef
 
-$(addprefix build/%/,$(FINAL_FILES)): build/%/6_1_fill.odb flow/lib/final.tcl
+$(addprefix build/%/,$(FINAL_FILES)): build/%/keys/6_final.key
 	$(call run_openroad,$*,final,6_final)
+
+build/%/keys/6_final.key: build/%/6_1_fill.odb flow/lib/final.tcl $$(call level_inputs,$$*) FORCE
+	$(call stage_key,$*)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -32,17 +35,19 @@ macro_lefs_accb_bank := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 macro_lefs_accb_top  := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef)
 macro_gds_accb_top   := $(foreach part,$(PARTITIONS),build/$(part)/6_final.gds)
 
-build/%/6_final.gds: build/%/6_final.def flow/lib/gds.py
+build/%/6_final.gds: build/%/keys/6_final_gds.key
 	$(PYTHON) flow/lib/gds.py \
 	  --design      $* \
-	  --def         $< \
+	  --def         build/$*/6_final.def \
 	  --tech        $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef         $(KIT_LEFS) $(macro_lefs_$*) \
 	  --gds         $(KIT_GDS) $(macro_gds_$*) \
 	  --allow-empty fakeregfile_128x64 \
 	  --output      $@ 2>&1 | tee build/$*/logs/6_final_gds.log
 
-build/accb_top/6_final.gds: $(macro_gds_accb_top) $(macro_lefs_accb_top)
+build/%/keys/6_final_gds.key: build/%/6_final.def flow/lib/gds.py $(KIT_LEFS) $(KIT_GDS) \
+  $$(macro_lefs_$$*) $$(macro_gds_$$*) FORCE
+	$(call stage_key,$*)
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -57,33 +62,26 @@ build/accb_top/6_final.gds: $(macro_gds_accb_top) $(macro_lefs_accb_top)
 VIEW_SOURCE ?= 6_final
 export VIEW_SOURCE
 
-view_spef = $(if $(filter 6_final,$(VIEW_SOURCE)),build/$(1)/6_final_$(2).spef)
+view_spef = $(if $(and $(filter 6_final,$(VIEW_SOURCE)),$(2)),build/$(1)/6_final_$(2).spef)
 
-define view_rules
-build/$(1)/views/$(1).lef: build/$(1)/$(VIEW_SOURCE).odb flow/lib/views.tcl
+# view_rule LEVEL FILE STAGE SPEF_CORNER
+define view_rule
+build/$(1)/views/$(1)$(2): build/$(1)/keys/$(3).key
 	mkdir -p $$(@D)
-	$$(call run_openroad,$(1),views,abstract)
+	$$(call run_openroad,$(1),views,$(3))
 
-build/$(1)/views/$(1)_ss.lib: build/$(1)/$(VIEW_SOURCE).odb $(call view_spef,$(1),ss) flow/lib/views.tcl constraints/$(1).func.sdc
-	mkdir -p $$(@D)
-	$$(call run_openroad,$(1),views,timing_ss)
-
-build/$(1)/views/$(1)_tt.lib: build/$(1)/$(VIEW_SOURCE).odb $(call view_spef,$(1),ss) flow/lib/views.tcl constraints/$(1).func.sdc
-	mkdir -p $$(@D)
-	$$(call run_openroad,$(1),views,timing_tt)
-
-build/$(1)/views/$(1)_ff.lib: build/$(1)/$(VIEW_SOURCE).odb $(call view_spef,$(1),ff) flow/lib/views.tcl constraints/$(1).func.sdc
-	mkdir -p $$(@D)
-	$$(call run_openroad,$(1),views,timing_ff)
+build/$(1)/keys/$(3).key: build/$(1)/$(VIEW_SOURCE).odb $(call view_spef,$(1),$(4)) flow/lib/views.tcl \
+  $(call level_inputs,$(1)) FORCE
+	$$(call stage_key,$(1),source=$(VIEW_SOURCE))
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call view_rule,$(level),.lef,abstract)))
+$(foreach level,$(PARTITIONS),$(foreach corner,ss tt ff,\
+  $(eval $(call view_rule,$(level),_$(corner).lib,timing_$(corner),$(if $(filter ff,$(corner)),ff,ss)))))
 
 VIEWS := $(foreach level,$(PARTITIONS),$(addprefix build/$(level)/views/$(level),.lef _ss.lib _tt.lib _ff.lib))
 
 views: $(VIEWS)
-
-build/accb_top/2_1_floorplan.odb: $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -99,4 +97,10 @@ signoff-accb_top: $(foreach part,$(PARTITIONS),signoff-$(part))
 $(foreach level,$(LEVELS),signoff-$(level)):
 	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j 4
 
-signoff: $(foreach level,$(LEVELS),signoff-$(level))
+# The project's own checks of the final databases run beside the sign-off
+# command's.
+OWN_CHECKS := flat-timing scan-shift fourstate check-layout
+
+flat-timing scan-shift check-layout: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(FINAL_FILES)))
+
+signoff: $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS)
