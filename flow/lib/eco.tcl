@@ -4,11 +4,20 @@
 
 source flow/lib/common.tcl
 
-# The first round repairs the routed database. A level with more rounds
-# (ECO_ROUNDS_*, Makefile) repairs each round's result again, on that
-# result's extraction.
-set eco_source [dict get {5_3_eco 5_2_route 5_4_eco 5_3_eco 5_5_eco 5_4_eco} $stage]
-load_stage $eco_source {SS FF}
+# The make rule names the round (ECO_ROUND) and the stage whose database
+# and extraction it repairs (ECO_INPUT): the route in the first round, the
+# previous round's result after it.
+foreach name {ECO_INPUT ECO_ROUND} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set: the ECO stage needs its round and its input stage"
+  }
+}
+set eco_input $::env(ECO_INPUT)
+set eco_round $::env(ECO_ROUND)
+if {![string is integer -strict $eco_round] || $eco_round < 1} {
+  error "ECO_ROUND is $eco_round, not a round number"
+}
+load_stage $eco_input {SS FF}
 
 set block [ord::get_db_block]
 
@@ -40,9 +49,9 @@ proc scale_wire_model {} {
 
 # The routed wires' extraction, read per corner as the final stage does
 proc read_extraction {} {
-  global build eco_source
+  global build eco_input
   foreach corner {ss ff} {
-    read_spef -corner $corner $build/$eco_source.spef
+    read_spef -corner $corner $build/$eco_input.spef
   }
 }
 
@@ -243,45 +252,6 @@ foreach net $enable_nets {
 }
 puts "scan enable: $split_buffers buffers on $split_nets of [llength $enable_nets] nets"
 
-# A margin of 10% stands in for the routing that the new buffers have yet
-# to get. repair_design judges each net on its placement estimate, which
-# does not see a wire's way round a bank: at the top, the second round
-# split wire3330's input net (0.3925 ns extracted) with a BUFx24 beside
-# its driver, the third split it again, and the wire round bank 0 stayed
-# at 0.462 ns in the final stage (r22). The third round therefore leaves
-# each net over the limit on the extraction to the sizing and relief
-# below, which read the extraction, and keeps repair_design off it.
-set held_nets {}
-if {$stage eq "5_5_eco"} {
-  report_check_types -max_slew -violators -digits 3 > $reports/$stage.held.rpt
-  foreach line [split [read_text $reports/$stage.held.rpt] "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {[llength $net]} { lappend held_nets $net }
-  }
-  if {[llength $held_nets]} {
-    set_dont_touch $held_nets
-  }
-  puts "repair_design kept off [llength $held_nets] nets over the slew limit on the extraction"
-}
-repair_design -slew_margin 10 -cap_margin 10
-if {[llength $held_nets]} {
-  unset_dont_touch $held_nets
-}
-hold_test_ports
-
-# repair_design judges a net on its placement estimate, so a routed net
-# whose extracted slew is over the limit while its estimate is not stays
-# as it was: in r18 a bank flop's QN with a 20 um detour kept 0.342 ns
-# against 0.32 ns. The stage holds the extracted slew to a target 20 ps
-# under the kit's 320 ps limit, because the final route differs from the
-# one extracted here: in r20 the bank's second round found 2 pins over
-# 320 ps, and sign-off, on the final route, 3 at SS (up to 0.325 ns) and
-# 10 at FF (up to 0.3219 ns). The target is set after repair_design, which
-# keeps its own margin on the estimates, and holds for the stage's reports.
-set slew_target_ps 300.0
-set_max_transition $slew_target_ps [current_design]
-
 # A net whose pins repair has changed has no extraction of its own. Until
 # the extraction is read again its placement estimate stands, which
 # repair_design has judged; after read_extraction, the timer gives a net
@@ -302,19 +272,61 @@ proc changed_net {name} {
   return [net_moved $net]
 }
 
-proc slew_violators {} {
+# Pins over the slew limit on extracted nets, from a report of that name
+proc slew_violators {{report slew}} {
   global reports stage
-  set file $reports/$stage.slew.rpt
+  set file $reports/$stage.$report.rpt
   report_check_types -max_slew -violators -digits 3 > $file
   set pins {}
   foreach line [split [read_text $file] "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      if {[changed_net $pin]} continue
-      lappend pins $pin
-    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    if {[changed_net $pin]} continue
+    lappend pins $pin
   }
   return $pins
 }
+
+# A margin of 10% stands in for the routing that the new buffers have yet
+# to get. repair_design judges each net on its placement estimate, which
+# does not see a wire's way round a bank: at the top, the second round
+# split wire3330's input net (0.3925 ns extracted) with a BUFx24 beside
+# its driver, the third split it again, and the wire round bank 0 stayed
+# at 0.462 ns in the final stage (r22). Every round after the first
+# therefore keeps repair_design off each net over the limit on the
+# extraction and leaves it to the sizing and relief below.
+# The first round does not hold them, because there repair_design mends
+# most of the route's misses: in the bank it rebuffered the nets of 111 of
+# the route's 212 pins over the limit (up to 407 ps), and the next
+# extraction found none over 331 ps (r22).
+set held_nets {}
+foreach pin [slew_violators held] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {[llength $net]} { lappend held_nets $net }
+}
+set held_nets [lsort -unique $held_nets]
+if {$eco_round > 1 && [llength $held_nets]} {
+  set_dont_touch $held_nets
+  puts "repair_design kept off [llength $held_nets] nets over the slew limit on the extraction"
+} else {
+  puts "[llength $held_nets] nets over the slew limit on the extraction, left to repair_design"
+}
+repair_design -slew_margin 10 -cap_margin 10
+if {$eco_round > 1 && [llength $held_nets]} {
+  unset_dont_touch $held_nets
+}
+hold_test_ports
+
+# repair_design judges a net on its placement estimate, so a routed net
+# whose extracted slew is over the limit while its estimate is not stays
+# as it was: in r18 a bank flop's QN with a 20 um detour kept 0.342 ns
+# against 0.32 ns. The stage holds the extracted slew to a target 20 ps
+# under the kit's 320 ps limit, because the final route differs from the
+# one extracted here: in r20 the bank's second round found 2 pins over
+# 320 ps, and sign-off, on the final route, 3 at SS (up to 0.325 ns) and
+# 10 at FF (up to 0.3219 ns). The target is set after repair_design, which
+# keeps its own margin on the estimates, and holds for the stage's reports.
+set slew_target_ps 300.0
+set_max_transition $slew_target_ps [current_design]
 
 # Drive strength of a cell name's drive token: 2 for x2, 0.67 for xp67
 proc drive_value {token} {
@@ -415,11 +427,11 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 allow_slvt
 set partitions [llength $hard_blocks]
 set setup_options [expr {$partitions ? {-skip_gate_cloning} : {}}]
-if {$eco_source ne "5_2_route"} {
+if {$eco_round > 1} {
   lappend setup_options -skip_buffering
 }
 set setup_margin 5.0
-if {$eco_source eq "5_2_route"} {
+if {$eco_round == 1} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal {*}$setup_options
 } else {
   # Sizing keeps every net's pins, so the extraction is read again after
@@ -556,21 +568,49 @@ proc path_middle {points} {
   return [lrange $points end-1 end]
 }
 
-# The first point outside every macro on the way from (tx, ty) back to
-# the driver at (dx, dy), in twentieths of the line
+# An open site within relief_reach of a point, nearest first, or "". A
+# point just inside a macro's halo moves sideways: at the top, the loads of
+# net1567 centre 0.1 um inside bank 2, and the whole 150 um back to their
+# driver runs within the bank's halo.
+set relief_reach 5.0
+proc open_site_near {x y} {
+  global relief_reach die_box
+  lassign $die_box die_x0 die_y0 die_x1 die_y1
+  for {set reach 0.5} {$reach <= $relief_reach} {set reach [expr {$reach + 0.5}]} {
+    foreach {step_x step_y} {1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
+      set px [expr {$x + $step_x * $reach}]
+      set py [expr {$y + $step_y * $reach}]
+      if {$px < $die_x0 || $px > $die_x1 || $py < $die_y0 || $py > $die_y1} continue
+      if {[open_site $px $py]} {
+        return [list $px $py]
+      }
+    }
+  }
+  return ""
+}
+
+# An open site near (tx, ty), or else the first one on the way back to
+# the driver at (dx, dy), in twentieths of the line. A net that runs along
+# a channel between banks has none, and the buffer then goes beside its
+# driver: at the top, the third round set wire5966's relief buffer in such
+# a channel, and the legalizer moved it 86 um to the driver (r22).
 proc point_outside {dx dy tx ty} {
-  for {set step 0} {$step <= 20} {incr step} {
+  set near [open_site_near $tx $ty]
+  if {$near ne ""} {
+    return $near
+  }
+  for {set step 1} {$step <= 20} {incr step} {
     set x [expr {$tx + ($dx - $tx) * $step / 20.0}]
     set y [expr {$ty + ($dy - $ty) * $step / 20.0}]
-    if {![in_macro $x $y]} {
+    if {[open_site $x $y]} {
       return [list $x $y]
     }
   }
-  return [list $tx $ty]
+  return [list $dx $dy]
 }
 
 # Where the relief buffer of a two-pin net goes whose halfway point from
-# the driver (dx, dy) to the load (tx, ty) lies inside a macro. A
+# the driver (dx, dy) to the load (tx, ty) takes no cells. A
 # partition is closed to the top's wires up to M6, and the top's highest
 # layer (M7) runs upright, so a net whose driver and load stand on either
 # side of a partition goes round it: the buffer goes halfway along the
@@ -578,13 +618,17 @@ proc point_outside {dx dy tx ty} {
 # side round its south end to the east strip; its relief buffer, set
 # halfway on the straight line, stood inside the drain and was legalized
 # to the drain's west edge, which left the whole detour to one buffer
-# (0.3735 ns at wire998/A, r21 sign-off run). Any other such point moves
-# back towards the driver to the first point outside every macro.
+# (0.3735 ns at wire998/A, r21 sign-off run). Any other such point goes
+# to an open site as point_outside finds one.
 proc relief_point {dx dy tx ty} {
   global relief_halo die_box
   set x [expr {($dx + $tx) / 2.0}]
   set y [expr {($dy + $ty) / 2.0}]
-  lassign [macro_at $x $y] x0 y0 x1 y1
+  set box [macro_at $x $y]
+  if {$box eq ""} {
+    return [point_outside $dx $dy $x $y]
+  }
+  lassign $box x0 y0 x1 y1
   lassign $die_box die_x0 die_y0 die_x1 die_y1
   set ways {}
   if {($dx <= $x0 && $tx >= $x1) || ($tx <= $x0 && $dx >= $x1)} {
@@ -673,14 +717,14 @@ proc relieve_slew {} {
       set group [lmap item [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $item 1}]
       lassign [pins_centre $group] x y
     }
-    if {[in_macro $x $y]} {
+    if {![open_site $x $y]} {
       set ideal [format "%.1f %.1f" $x $y]
       if {[llength $loads] == 1} {
         lassign [relief_point $dx $dy $lx $ly] x y
       } else {
         lassign [point_outside $dx $dy $x $y] x y
       }
-      puts [format "slew relief on %s: %s lies in a macro, buffer at %.1f %.1f" $name $ideal $x $y]
+      puts [format "slew relief on %s: %s takes no cells, buffer at %.1f %.1f" $name $ideal $x $y]
     }
     insert_buffer \
       -net         $net \
@@ -707,7 +751,7 @@ set hold_options [expr {$partitions ? {-setup_margin 60} : {}}]
 # A second round leaves hold to the delay cells below: in the bank, hold
 # repair there put an HB4xp67 (122.6 ps at SS) on an input path for a
 # 1.6 ps miss and left that path 22.2 ps under setup (r20).
-if {$hold_after < 0 && $eco_source eq "5_2_route"} {
+if {$hold_after < 0 && $eco_round == 1} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
   repair_timing -hold -hold_margin 6 {*}$hold_options -skip_buffer_removal
 }

@@ -3,10 +3,15 @@
 # ============================================================================
 
 source flow/lib/common.tcl
-set source [dict get {5_2_extract 5_2_route 5_3_extract 5_3_eco 5_4_extract 5_4_eco} $stage]
-read_db $build/$source.odb
+
+# The make rule names the stage to extract (EXTRACT_INPUT).
+if {![info exists ::env(EXTRACT_INPUT)]} {
+  error "EXTRACT_INPUT is not set: the extraction needs the stage whose database it reads"
+}
+set input $::env(EXTRACT_INPUT)
+read_db $build/$input.odb
 
 # Extraction runs in a session of its own because it drops the router's
 # patches, and a detailed route after it in the same session rerouted the
 # whole drain (381,020 violations at half the first pass).
-write_extracted_spef $build/$source.spef
+write_extracted_spef $build/$input.spef
