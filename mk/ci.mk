@@ -2,10 +2,35 @@
 # ci.mk : landing checks, run by .ci/run
 # ============================================================================
 
-CI_DIR  := build/ci
-SIGNOFF_CI = $(SIGNOFF) run -j 4
+CI_DIR       := build/ci
+CI_STEPS_DIR := $(CI_DIR)/steps
 
-.PHONY: ci ci-model ci-bench-top ci-bench-partitions ci-early ci-targets ci-targets-fault
+.PHONY: ci ci-model ci-bench-top ci-bench-bank ci-bench-drain ci-bench-partitions
+.PHONY: ci-early ci-early-bank ci-early-drain ci-early-top ci-targets ci-targets-fault
+
+# ----------------------------------------------------------------------------
+# Cores of each step
+# ----------------------------------------------------------------------------
+
+# The steps run side by side on 15 cores. The bank's placement keeps the
+# threads that the Makefile pins for its level, so that CI places exactly
+# what the flow places. Its global placement waits on all its threads at
+# every iteration and slows down far beyond its share of a full machine,
+# so the sign-off runs yield to it (nice). The top's sign-off run is the longest,
+# since its mutants run the whole design, and it gets the most cores.
+CI_CORES_accb_top   := 6
+CI_CORES_accb_bank  := 4
+CI_CORES_accb_drain := 4
+CI_CORES_EARLY      := 2
+CI_CHECK_THREADS    := 2
+CI_JOBS             := 10
+CI_NICE             := nice -n 10
+
+CI_OPENROAD := openroad -threads $(CI_CHECK_THREADS) -no_init -no_splash -exit
+
+# ci_signoff LEVEL: bench, mutants and coverage of one level
+ci_signoff = $(CI_NICE) $(SIGNOFF) run -j $(CI_CORES_$(1)) signoff/$(1).toml \
+  --only lock,design,bench,mutants,coverage --out $(CI_DIR)/$(1)
 
 # ----------------------------------------------------------------------------
 # Reference model self-test
@@ -20,11 +45,15 @@ ci-model:
 # ----------------------------------------------------------------------------
 
 ci-bench-top:
-	$(SIGNOFF_CI) signoff/accb_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/accb_top
+	$(call ci_signoff,accb_top)
 
-ci-bench-partitions:
-	$(SIGNOFF_CI) signoff/accb_bank.toml --only lock,design,bench --out $(CI_DIR)/accb_bank
-	$(SIGNOFF_CI) signoff/accb_drain.toml --only lock,design,bench --out $(CI_DIR)/accb_drain
+ci-bench-bank:
+	$(call ci_signoff,accb_bank)
+
+ci-bench-drain:
+	$(call ci_signoff,accb_drain)
+
+ci-bench-partitions: ci-bench-bank ci-bench-drain
 
 # ----------------------------------------------------------------------------
 # Constraints of every level, before routing
@@ -32,45 +61,69 @@ ci-bench-partitions:
 
 # The bank is judged on the database that ci-place makes; the drain and the
 # top, which CI does not place, on their synthesized netlists.
-ci-early: build/accb_bank/3_place.odb build/accb_drain/1_synth.v build/accb_top/1_synth.v
-	$(SIGNOFF_CI) signoff/accb_bank.toml --early build/accb_bank/3_place.odb --out $(CI_DIR)/early_bank
-	$(SIGNOFF_CI) signoff/accb_drain.toml --early build/accb_drain/1_synth.v --out $(CI_DIR)/early_drain
-	$(SIGNOFF_CI) signoff/accb_top.toml --early build/accb_top/1_synth.v --out $(CI_DIR)/early_top
+ci-early: ci-early-bank ci-early-drain ci-early-top
+
+ci-early-bank: build/accb_bank/3_place.odb
+	$(SIGNOFF) run -j $(CI_CORES_EARLY) signoff/accb_bank.toml --early $< --out $(CI_DIR)/early_bank
+
+ci-early-drain: build/accb_drain/1_synth.v
+	$(SIGNOFF) run -j $(CI_CORES_EARLY) signoff/accb_drain.toml --early $< --out $(CI_DIR)/early_drain
+
+ci-early-top: build/accb_top/1_synth.v
+	$(SIGNOFF) run -j $(CI_CORES_EARLY) signoff/accb_top.toml --early $< --out $(CI_DIR)/early_top
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed bank
 # ----------------------------------------------------------------------------
 
 ci-targets: build/accb_bank/3_place.odb scripts/check_targets.tcl
-	DESIGN=accb_bank ODB=$< $(OPENROAD) scripts/check_targets.tcl
+	DESIGN=accb_bank ODB=$< $(CI_OPENROAD) scripts/check_targets.tcl
 
 # The same check must fail on a copy with one SRAM turned from its pair.
 ci-targets-fault: build/accb_bank/3_place.odb scripts/check_targets.tcl tests/faults/turn_sram.tcl
 	mkdir -p $(CI_DIR)
-	ODB=$< OUT=$(CI_DIR)/turned_sram.odb $(OPENROAD) tests/faults/turn_sram.tcl
-	if DESIGN=accb_bank ODB=$(CI_DIR)/turned_sram.odb $(OPENROAD) scripts/check_targets.tcl > $(CI_DIR)/turned_sram.log 2>&1; then \
+	ODB=$< OUT=$(CI_DIR)/turned_sram.odb $(CI_OPENROAD) tests/faults/turn_sram.tcl
+	if DESIGN=accb_bank ODB=$(CI_DIR)/turned_sram.odb $(CI_OPENROAD) scripts/check_targets.tcl > $(CI_DIR)/turned_sram.log 2>&1; then \
 	  echo "check_targets passed a turned SRAM"; exit 1; fi
 	grep -q "has no facing partner" $(CI_DIR)/turned_sram.log
 
 # ----------------------------------------------------------------------------
-# All of it, with the bank's placement beside the benches
+# All of it, side by side
 # ----------------------------------------------------------------------------
 
-CI_STEPS_FIRST := ci-model ci-bench-top ci-bench-partitions
-CI_STEPS_LAST  := ci-early ci-targets ci-targets-fault
+CI_STEPS := ci-model ci-bench-top ci-bench-bank ci-bench-drain ci-place \
+  ci-early-bank ci-early-drain ci-early-top ci-targets ci-targets-fault
 
+# Steps on the bank's placement wait for ci-place, so that a single make
+# builds it. The kit is unpacked once, before any synthesis starts.
+$(CI_STEPS_DIR)/ci-early-bank.status:    $(CI_STEPS_DIR)/ci-place.status
+$(CI_STEPS_DIR)/ci-targets.status:       $(CI_STEPS_DIR)/ci-place.status
+$(CI_STEPS_DIR)/ci-targets-fault.status: $(CI_STEPS_DIR)/ci-place.status
+$(CI_STEPS_DIR)/ci-place.status $(CI_STEPS_DIR)/ci-early-drain.status $(CI_STEPS_DIR)/ci-early-top.status: | $(KIT)
+
+# Each step writes its log and passed or failed, and a step whose
+# prerequisite step failed fails without running. The recipe itself always
+# succeeds, so that every other step still runs.
+$(CI_STEPS_DIR)/%.status:
+	@mkdir -p $(@D); start=$$(date +%s); log=$(@:.status=.log); blocked=""; \
+	for before in $(filter %.status,$^); do \
+	  grep -qx passed $$before || blocked="$$blocked $$(basename $$before .status)"; done; \
+	if [ -n "$$blocked" ]; then echo "not run, since$$blocked failed" > $$log; result=failed; \
+	elif $(MAKE) --no-print-directory $* > $$log 2>&1; then result=passed; \
+	else result=failed; fi; \
+	echo $$result > $@; \
+	echo "ci: $* $$result in $$(( $$(date +%s) - start )) s"; \
+	if [ $$result = failed ]; then tail -40 $$log; fi
+
+# A step without a status (the kit failed) counts as failed.
 ci:
-	@mkdir -p $(CI_DIR); passed=0; failed=0; \
-	$(MAKE) --no-print-directory ci-place > $(CI_DIR)/place.log 2>&1 & place=$$!; \
-	for step in $(CI_STEPS_FIRST); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	@rm -rf $(CI_STEPS_DIR); mkdir -p $(CI_STEPS_DIR); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(foreach step,$(CI_STEPS),$(CI_STEPS_DIR)/$(step).status); \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if grep -qx passed $(CI_STEPS_DIR)/$$step.status 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); [ -f $(CI_STEPS_DIR)/$$step.status ] || echo "ci: $$step did not run"; fi; \
 	done; \
-	if wait $$place; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); tail -40 $(CI_DIR)/place.log; echo "ci: ci-place failed"; fi; \
-	for step in $(CI_STEPS_LAST); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -80,7 +80,8 @@ if {[dict exists $utilization_target $design]} {
   if {[info exists ::env(PLACED)]} {
     set placed_db [odb::dbDatabase_create]
     odb::read_db $placed_db $::env(PLACED)
-    set judged [utilization_of [[$placed_db getChip] getBlock]]
+    set placed_block [[$placed_db getChip] getBlock]
+    set judged [utilization_of $placed_block]
     lappend figures [format "utilization %.1f%% placed, %.1f%% here" $judged $utilization]
   } else {
     lappend figures [format "utilization %.1f%%" $utilization]
@@ -89,6 +90,101 @@ if {[dict exists $utilization_target $design]} {
     fail [format "utilization %.1f%% is more than %.0f point from %.0f%%" \
       $judged $utilization_tolerance $wanted]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Cells added after placement
+# ----------------------------------------------------------------------------
+
+# The database under check is compared with the placed one by instance
+# name, so that the table gives what the tree, hold repair and the ECO
+# rounds add to the utilization. Fill is left out as the target leaves it
+# out, and taps do not change. A clock buffer is a buffer or inverter on a
+# clock net, which covers the tree's buffers, its dummy loads and the SRAM
+# clock spine. Other new buffers and inverters are design and setup repair.
+if {[info exists placed_block]} {
+  set placed_unit [expr {double([$placed_block getDbUnitsPerMicron])}]
+  set placed_masters [dict create]
+  foreach inst [$placed_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
+    dict set placed_masters [$inst getName] $master
+  }
+
+  set kinds {
+    hold    "hold buffers (HB*)"
+    clock   "clock buffers"
+    gate    "clock gate copies"
+    repair  "repair buffers"
+    logic   "other new cells"
+    resized "resized cells"
+    removed "removed cells"
+  }
+  foreach kind [dict keys $kinds] {
+    dict set added $kind count 0
+    dict set added $kind area  0.0
+  }
+
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
+    set name [$inst getName]
+    set cell [$master getName]
+    set area [master_area $master $unit]
+    if {[dict exists $placed_masters $name]} {
+      set before [dict get $placed_masters $name]
+      dict unset placed_masters $name
+      if {[$before getName] eq $cell} continue
+      set kind resized
+      set area [expr {$area - [master_area $before $placed_unit]}]
+    } elseif {[string match HB* $cell]} {
+      set kind hold
+    } elseif {[string match ICG* $cell]} {
+      set kind gate
+    } elseif {[regexp {^(BUF|INV|CKINV)} $cell]} {
+      set kind repair
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set kind clock
+        }
+      }
+    } else {
+      set kind logic
+    }
+    dict set added $kind count [expr {[dict get $added $kind count] + 1}]
+    dict set added $kind area  [expr {[dict get $added $kind area] + $area}]
+  }
+  dict for {name master} $placed_masters {
+    dict set added removed count [expr {[dict get $added removed count] + 1}]
+    dict set added removed area  [expr {[dict get $added removed area] \
+      - [master_area $master $placed_unit]}]
+  }
+
+  set placed_areas [areas_of $placed_block]
+  set final_areas  [areas_of $block]
+  set core_area    [dict get $final_areas core]
+  set free_area    [expr {$core_area - [dict get $final_areas macros]}]
+  set growth_lines {}
+  lappend growth_lines [format "%-24s %12s %12s" "$design" placed here]
+  lappend growth_lines [format "%-24s %12.1f %12.1f" "cell area (um2)" \
+    [dict get $placed_areas cells] [dict get $final_areas cells]]
+  lappend growth_lines [format "%-24s %12.1f %12.1f" "utilization (%)" $judged $utilization]
+  lappend growth_lines [format "%-24s %12.1f %12.1f" "density (%)" \
+    [density_of $placed_block] [density_of $block]]
+  lappend growth_lines ""
+  lappend growth_lines [format "%-24s %8s %12s %12s %12s" "added since placement" cells "area (um2)" \
+    "utilization" "density"]
+  set total 0.0
+  dict for {kind label} $kinds {
+    set count [dict get $added $kind count]
+    set area  [dict get $added $kind area]
+    set total [expr {$total + $area}]
+    lappend growth_lines [format "%-24s %8d %12.1f %12.2f %12.2f" $label $count $area \
+      [expr {100.0 * $area / $core_area}] [expr {100.0 * $area / $free_area}]]
+  }
+  lappend growth_lines [format "%-24s %8s %12.1f %12.2f %12.2f" total "" $total \
+    [expr {100.0 * $total / $core_area}] [expr {100.0 * $total / $free_area}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -273,6 +369,9 @@ if {$design eq "accb_top"} {
 # ----------------------------------------------------------------------------
 
 puts "check_layout $design: [join $figures {, }]"
+if {[info exists growth_lines]} {
+  puts [join $growth_lines "\n"]
+}
 foreach failure $failures {
   puts "FAIL $failure"
 }

@@ -2,16 +2,44 @@
 # utilization.tcl : cell and macro area over a block's core
 # ============================================================================
 
-# Standard cells with taps and row ends, plus macros, over the core area, in
-# percent. Fill and decap cells (CORE SPACER) are left out.
-proc utilization_of {block} {
-  set scale [expr {double([$block getDbUnitsPerMicron])}]
-  set area 0.0
+# LEF area of a master in um2, at the block's database units
+proc master_area {master scale} {
+  return [expr {[$master getWidth] / $scale * [$master getHeight] / $scale}]
+}
+
+# Standard-cell area with taps and row ends, macro area and core area in
+# um2. Fill and decap cells (CORE SPACER) are left out.
+proc areas_of {block} {
+  set scale  [expr {double([$block getDbUnitsPerMicron])}]
+  set cells  0.0
+  set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} continue
-    set area [expr {$area + [$master getWidth] / $scale * [$master getHeight] / $scale}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + [master_area $master $scale]}]
+    } else {
+      set cells [expr {$cells + [master_area $master $scale]}]
+    }
   }
   set core [$block getCoreArea]
-  return [expr {100.0 * $area / ([$core dx] / $scale * [$core dy] / $scale)}]
+  return [dict create cells $cells macros $macros \
+    core [expr {[$core dx] / $scale * [$core dy] / $scale}]]
+}
+
+# Utilization target: standard cells plus macros over the core, in percent
+proc utilization_of {block} {
+  set areas [areas_of $block]
+  dict with areas {
+    return [expr {100.0 * ($cells + $macros) / $core}]
+  }
+}
+
+# Density: standard cells over the core area that macros leave free, in
+# percent
+proc density_of {block} {
+  set areas [areas_of $block]
+  dict with areas {
+    return [expr {100.0 * $cells / ($core - $macros)}]
+  }
 }
