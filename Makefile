@@ -118,8 +118,9 @@ $(eval $(call stage_rule,2_floorplan.odb,pdn,2_floorplan,2_5_tap.odb,flow/%/floo
 # Placement
 $(eval $(call stage_rule,3_1_gplace.odb,gplace,3_1_gplace,2_floorplan.odb))
 $(eval $(call stage_rule,3_2_chains.odb,chains,3_2_chains,3_1_gplace.odb))
-$(eval $(call stage_rule,3_3_resize.odb,resize,3_3_resize,3_2_chains.odb))
+$(eval $(call stage_rule,3_3_resize.odb,resize,3_3_resize,3_2_chains.odb,$$$$(edge_plan_$$$$*)))
 $(eval $(call stage_rule,3_place.odb,dplace,3_place,3_3_resize.odb))
+edge_plan_accb_top := flow/accb_top/edge_buffers.tcl
 
 # Clock tree, with the top's own clock plan
 $(eval $(call stage_rule,4_1_cts.odb,cts,4_1_cts,3_place.odb,$$$$(clock_plan_$$$$*)))

@@ -275,6 +275,56 @@ tracks), except the ports of the top's own chains whose end lies within
 edge beside that end (17 of 24 in r18), since their wires otherwise ran
 under bank 0.
 
+4.3 Nets between partitions
+---------------------------
+
+A net from one partition to another is driven by the driving partition's
+port buffer, a BUFx2 sized for the 4 fF output load of that partition's
+constraints. Bank 3's 188 drain bus signals run 160 to 210 um down the
+route strips and the vertical channel to the drain's west edge, and each
+``drain_resume`` bit runs about 320 um from the drain along the east edges
+of all four banks. The partitions' timing views carry no slew or
+capacitance limit on their pins, so the top's repair never buffered these
+nets and the top's sign-off does not judge them. Timed flat, 113 of them
+stood over the kit's 320 ps at SS in run r22, up to 503.9 ps at
+``u_bank3/drain_resume[3]``, while the top's sign-off reported 297.7 ps at
+a top buffer as its worst slew.
+
+Every net that runs from a partition to partitions alone, and whose
+farthest load lies more than 150 um from its driver, is therefore
+buffered after global placement (``flow/accb_top/edge_buffers.tcl``). The
+buffers stand on the centre line of the vertical channel (x = 194.08 um),
+outside its two blocked stretches, as the table below gives.
+
+=================  ==========  =================================================
+Net                Cell        Position
+=================  ==========  =================================================
+One load           BUFx6f      halfway between the two pins
+Several loads      BUFx12f     level with the driver's pin
+                   BUFx6f      halfway to the farthest load on each side, for
+                               the loads of a side that reach more than 75 um
+=================  ==========  =================================================
+
+On r22's placement this adds 209 buffers on 195 nets (bank 3's drain bus
+and ``drain_resume``). Global routing ends with no overflow, and the
+worst slews at SS at the partitions' pins, timed on the global route with
+the partitions' views, are given below.
+
+==============================  ==================  ==================
+Nets                            Without buffers     With buffers
+==============================  ==================  ==================
+Bank 3 to the drain (188)       378.7 ps            138.4 ps
+``drain_resume`` (7)            474.8 ps            154.2 ps
+Bank 2 to the drain (188)       219.1 ps            246.7 ps
+==============================  ==================  ==================
+
+Bank 2's bus is not buffered, and its wires share the channel with the
+buffers. Buffers level with the driving pin, tried instead of halfway,
+left bank 3's bus at 332.5 ps. The slew of these nets is held by the
+flat timing check (``make flat-timing``), which judges every cell pin of
+the three levels, including the cells on both sides of each partition
+pin, against the kit's limits.
+
 5 Port budgets
 ==============
 

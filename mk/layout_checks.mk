@@ -105,8 +105,9 @@ flat-timing:
 # ----------------------------------------------------------------------------
 
 # A bank netlist with a slow input path and a late port register clock must
-# fail on slack, skew and its stale parasitics, and a missing drain netlist
-# on the link.
+# fail on slack, skew and its stale parasitics, a top netlist with a weak
+# buffer on its longest wire into a partition on slew at that partition's
+# pin, and a missing drain netlist on the link.
 flat-timing-fault:
 	mkdir -p $(LAYOUT_DIR)
 	ODB=$(LAYOUT_ODB_accb_bank) OUT=$(LAYOUT_DIR)/slow_bank.v $(OPENROAD) tests/faults/slow_partition_edge.tcl
@@ -118,6 +119,11 @@ flat-timing-fault:
 	grep -q "^FAIL port register .* from the mean" $(LAYOUT_DIR)/flat_slow_bank.log
 	grep -q "^FAIL .* loaded nets carry no parasitics" $(LAYOUT_DIR)/flat_slow_bank.log
 	grep -q "^FAIL .* warnings reading the parasitics of u_bank0" $(LAYOUT_DIR)/flat_slow_bank.log
+	ODB=$(LAYOUT_ODB_accb_top) OUT=$(LAYOUT_DIR)/weak_top.v $(OPENROAD) tests/faults/weak_edge_driver.tcl
+	if env MODE=func CORNER=SS $(call flat_inputs,SS) NETLIST_accb_top=$(LAYOUT_DIR)/weak_top.v \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(LAYOUT_DIR)/flat_weak_top.log 2>&1; then \
+	  echo "flat_timing passed a weak driver into a partition"; exit 1; fi
+	grep "^FAIL slew" $(LAYOUT_DIR)/flat_weak_top.log | grep -F "partition pin $$(cat $(LAYOUT_DIR)/weak_top.pin),"
 	if env MODE=func CORNER=SS $(call flat_inputs,SS) NETLIST_accb_drain=$(LAYOUT_DIR)/no_drain.v \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(LAYOUT_DIR)/flat_no_drain.log 2>&1; then \
 	  echo "flat_timing passed without the drain"; exit 1; fi

@@ -332,6 +332,154 @@ if {$clocks ne "propagated"} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+
+# The limits are the kit's Liberty limits, max_transition on every cell pin
+# (320 ps) and max_capacitance on every output, since the SDCs set none.
+# The partitions' timing views carry neither on their pins, so the top's
+# sign-off does not judge a wire from one partition to another. Here every
+# leaf pin of the three levels is judged, among them the driver behind
+# each partition output and the loads behind each partition input.
+
+# The rows of one limit report: pin, limit, value and slack
+proc limit_rows {check label count args} {
+  set command [list report_check_types -$check {*}$args -max_count $count -no_line_splits -digits 1]
+  with_output_to_variable report $command
+  set rows {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit value slack]} {
+      lappend rows [list $pin $limit $value $slack]
+    }
+  }
+  if {![llength $rows] && "-violators" ni $args} {
+    fail "the $label check found no pin with a limit"
+  }
+  return $rows
+}
+
+proc worst_slew {pin} {
+  set worst ""
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e20} continue
+    if {$worst eq "" || $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# Each partition pin is listed with the worst slew of the cells on its own
+# side and the capacitance that its net's driver sees.
+set scene     [sta::cmd_scene]
+set edge_rows {}
+set behind    {}
+set unread    {}
+set open      0
+dict for {instance master} $partitions {
+  foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    set local [$pin net]
+    if {$local eq "NULL"} continue
+    set net [$local highest_connected_net]
+    set direction [get_property $pin direction]
+    set side  {}
+    set drivers {}
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      if {![$other is_leaf]} continue
+      if {[$other is_driver]} {
+        lappend drivers $other
+      }
+      if {![string match $instance/* [get_full_name $other]]} continue
+      if {($direction eq "output" && [$other is_driver]) || ($direction eq "input" && [$other is_load])} {
+        lappend side $other
+      }
+    }
+    $iterator finish
+    if {![llength $side]} {
+      incr open
+      continue
+    }
+    set slew ""
+    foreach other $side {
+      dict set behind [get_full_name $other] $name
+      set value [worst_slew $other]
+      if {$value ne "" && ($slew eq "" || $value > $slew)} {
+        set slew $value
+      }
+    }
+    if {$slew eq ""} {
+      lappend unread $name
+      continue
+    }
+    set driver [expr {[llength $drivers] == 1 ? [get_property [get_cells -of_objects $drivers] ref_name] : "[llength $drivers] drivers"}]
+    set cap [expr {[$net capacitance $scene max] * 1e15}]
+    lappend edge_rows [list $name [string range $direction 0 2] [get_full_name $net] $slew $cap $driver]
+  }
+}
+if {[llength $unread]} {
+  fail "[llength $unread] partition pins have no slew on their own side, first [lindex $unread 0]"
+}
+
+puts ""
+puts "[llength $edge_rows] partition pins, by the worst slew on their own side ($open more have no cell on it):"
+puts [format "%-32s %-3s %-24s %8s %8s  %s" pin dir net "slew ps" "cap fF" driver]
+set edge_rows [lsort -real -decreasing -index 3 $edge_rows]
+foreach row $edge_rows {
+  puts [format "%-32s %-3s %-24s %8.1f %8.1f  %s" {*}$row]
+}
+if {[llength $edge_rows]} {
+  puts [format "worst partition pin slew %.1f ps at %s" [lindex $edge_rows 0 3] [lindex $edge_rows 0 0]]
+}
+
+# Every pin over its limit fails, named with the partition pin that it
+# stands behind.
+foreach {check label unit} {max_slew slew ps max_capacitance capacitance fF} {
+  set over [limit_rows $check $label 1000000 -violators]
+  if {[llength $over] != [sta::${check}_violation_count]} {
+    fail "$label report lists [llength $over] pins over the limit, the timer counts [sta::${check}_violation_count]"
+  }
+  set edge_over {}
+  foreach row $over {
+    lassign $row pin limit value slack
+    set object [get_pins -quiet $pin]
+    if {![llength $object]} {
+      set object [get_ports -quiet $pin]
+    }
+    set net [get_nets -quiet -of_objects $object]
+    set net [expr {[llength $net] == 1 ? [get_full_name [$net highest_connected_net]] : "-"}]
+    set where "net $net"
+    if {[dict exists $behind $pin]} {
+      set where "partition pin [dict get $behind $pin], net $net"
+      dict set edge_over [dict get $behind $pin] 1
+    }
+    fail "$label $value $unit at $pin over its $limit $unit limit ($where)"
+  }
+  set worst [lindex [limit_rows $check $label 1] 0]
+  if {[llength $worst]} {
+    lassign $worst pin limit value slack
+    puts [format "worst %s %s %s at %s (limit %s %s), %d pins over the limit, behind %d partition pins" \
+      $label $value $unit $pin $limit $unit [llength $over] [dict size $edge_over]]
+  }
+}
+
+# Register clock pins are judged against 60 ps at typical by each level's
+# sign-off, which this corner does not give, so their slew is only shown.
+set clock_worst 0.0
+set clock_pin   -
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set value [worst_slew $pin]
+  if {$value ne "" && $value > $clock_worst} {
+    set clock_worst $value
+    set clock_pin   [get_full_name $pin]
+  }
+}
+puts [format "worst register clock pin slew %.1f ps at %s" $clock_worst $clock_pin]
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

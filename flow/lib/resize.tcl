@@ -5,6 +5,11 @@
 source flow/lib/common.tcl
 load_stage 3_2_chains
 
+# A level's own buffering after global placement
+if {[file exists flow/$design/edge_buffers.tcl]} {
+  source flow/$design/edge_buffers.tcl
+}
+
 # scan_en gets its buffer tree to every SE pin while the case is lifted.
 release_test_ports
 
