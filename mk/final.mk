@@ -94,8 +94,13 @@ $(foreach level,$(LEVELS),$(eval signoff-$(level): build/$(level)/6_final.odb bu
 # The top's check of its levels needs each partition's own passing run.
 signoff-accb_top: $(foreach part,$(PARTITIONS),signoff-$(part))
 
+# The top's run waits for the partitions', so it takes more cores.
+SIGNOFF_JOBS_accb_bank  := 4
+SIGNOFF_JOBS_accb_drain := 4
+SIGNOFF_JOBS_accb_top   := 8
+
 $(foreach level,$(LEVELS),signoff-$(level)):
-	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j 4
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS_$(@:signoff-%=%))
 
 # The project's own checks of the final databases run beside the sign-off
 # command's.
