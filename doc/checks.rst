@@ -201,6 +201,12 @@ no third partition between them. The top has five: three between stacked
 banks and two between the drain and banks 0 and 1. Each must be at most
 12 um wide, and the top must hold exactly five partitions.
 
+For each partition the check also prints the placed utilization and the
+final density (standard cells over the core area that the macros leave
+free) of both databases, and a table of the cells added after placement
+by kind, with their count, area and points of utilization: hold buffers,
+clock buffers, clock gate copies, repair buffers and resized cells.
+
 The constraints set no limit on clock-path transition
 (``set_max_transition -clock_path``), so no clock slew is measured here.
 The sign-off command holds clock pins to its own limit at the typical corner.
@@ -247,6 +253,19 @@ A session fails in each of the cases below.
   are ideal, so that the skew can't be judged.
 * A register clock pin has no clock arrival in the session.
 * The shift session finds no clock gate.
+
+Each session also judges slew and capacitance at every cell pin of the
+three levels against the kit's Liberty limits (320 ps of transition, and
+each output's capacitance limit), because the partitions' timing views
+carry no limit on their pins and the top's sign-off therefore does not
+judge a net from one partition to another. It lists every partition pin
+with the worst slew of the cells on its own side and the capacitance of
+its net, and fails on each pin over a limit, naming the partition pin
+that it stands behind. It also fails when the report lists a different
+number of pins over a limit than the timer counts, when a limit report
+finds no pin at all, or when a partition pin's cells have no slew. The
+worst register clock-pin slew is printed only, because the 60 ps limit
+applies at the typical corner, which these sessions do not load.
 
 In the shift mode ``scan_en`` holds every clock gate open, and OpenSTA
 passes no rising edge through a gate whose test enable is held at 1: on the
@@ -337,6 +356,10 @@ Generator                    Levels       Required lines
                                           with 60 buffers after ``in_valid`` and 8
                                           before the clock pin of the register behind
                                           ``in_ready``, read with the good bank's SPEF
+``weak_edge_driver.tcl``     top          ``slew`` at the cell behind the partition pin
+                                          that the generator names, after the top
+                                          buffer whose wire reaches farthest into a
+                                          partition pin is swapped to HB1xp67
 ===========================  ===========  ==============================================
 
 ``flat-timing-fault`` also runs the session with the drain's netlist missing
