@@ -64,8 +64,9 @@ Port                  Dir   Width    Function
 ``in_row``            in    5        row
 ``in_slot``           in    2        slot (class mod 4)
 ``in_sum``            in    256      lane l (column 8b+l) in bits 32l+31:32l
-``in_ready``          out   1        skid entry free; a transfer happens where
-                                     ``in_valid`` and ``in_ready`` are high
+``in_ready``          out   1        skid entry free, and in the ECO revision not
+                                     a forced merge cycle; a transfer happens
+                                     where ``in_valid`` and ``in_ready`` are high
 ``fold_req``          in    1        fold of ``fold_class`` pending; held until the
                                      top has seen ``fold_done`` from all banks
 ``fold_class``        in    4        class k being folded into k+1
@@ -172,6 +173,11 @@ A fold read and the update that last    The fold read is forwarded the update's 
 wrote its slot
 Drain reads against updates and         Drain reads rank first. No update or merge
 merges                                  exists in the drain phase, so none waits.
+Merge request against an update in S1   Base revision: the update is granted and
+                                        the merge waits. ECO revision: the same,
+                                        except in a forced cycle, in which the
+                                        merge is granted and the update holds in S1
+                                        for that cycle (section 6).
 Exponent write against a drain          ``exp_ready`` is low from the cycle after
                                         the transfer that completes the tile's
                                         exponents until the drain ends, and the
@@ -192,3 +198,43 @@ Ring reset while a request crosses      The request is forgotten without a respo
 Any reset against any handshake         No transfer completes on an edge at which its
                                         domain's reset is asserted.
 ======================================  ==============================================
+
+6 ECO revision
+==============
+
+The ECO revision differs from the base revision only in the bank's grant of
+its read port and in ``in_ready``. A bank whose merge request has lost the
+read port in sixteen consecutive cycles has a forced cycle, in which the merge
+is granted and the bank's ``in_ready`` is low. The counter, the grant order
+and the bound of 17 cycles on a merge request's wait are specified in
+section 9 of the specification. Every other port, register and ordering rule
+is that of the base revision.
+
+What the ports see around a forced cycle t+16 is given below, for a bank whose
+merge request lost in cycles t to t+15.
+
+===========================  ======================================================
+Port                         ECO revision
+===========================  ======================================================
+bank ``in_ready``            Low in cycle t+16 exactly, besides the base revision's
+                             cases. It falls at the edge that ends cycle t+15 and
+                             rises at the edge that ends cycle t+16. No operation
+                             transfers into the bank in cycle t+16.
+bank ``in_valid`` and        An operation offered in cycle t+16 is held by the top
+operation fields             with its fields and transferred in cycle t+17.
+top ``arr_ready``            Low in cycle t+17 when the lane register in front of
+                             the bank holds an operation in cycle t+16 and the
+                             tile sequencer hands the lanes another in that cycle,
+                             else unchanged. At most one cycle low per forced
+                             cycle. No row is lost or taken twice.
+top ``res_*``, ``exp_*``,    Unchanged.
+``ring_*``
+bank ``fold_done``,          Unchanged in meaning. A fold can complete earlier,
+``tile_written``             since a forced grant takes a read slot ahead of the
+                             fold stall, and a marker held in S1 is written one
+                             cycle later.
+===========================  ======================================================
+
+Every row still reaches its SRAM write within 8 edges of its transfer at the
+port. The throughput of the sustained workload stays at or above 900 rows per
+1,000 cycles (section 9.6 of the specification).

@@ -33,6 +33,32 @@ The sizing parameter is ``DRAIN_LANES`` in ``accb_pkg``. The RTL supports 1
 and 2. The value 3 is not supported, because it needs 12 drain words per cycle
 against 8 on the drain buses and 3 results per cycle against 2 on the output.
 
+``DRAIN_LANES`` is 2. One lane converts one result per cycle, so a tile of
+1,024 results would take at least 1,024 cycles against the drain-time limit
+of 560.
+
+The first plan estimated 23,000 cells for the bank partition, 19,000 for the
+drain partition and 10,000 for the top, about 121,000 flat. That estimate
+predates the remainder file (design review, case 16), which keeps three fold
+remainders and a sticky bit for each of the bank's 256 elements (about 6,400
+flops and their read multiplexer in each bank) and widens the drain's class
+combination to 107 bits. The planned size is therefore that of the first
+synthesis with the remainder file, given in the table below. Nothing is
+padded or cut to approach the first estimate, and the cell limits of the
+levels (46,000, 38,000 and 20,000) hold the planned size.
+
+=================  ================  ==============  ==================
+Level              First estimate    Planned size    Synthesized (r23)
+=================  ================  ==============  ==================
+Bank partition     23,000            38,100          38,111
+Drain partition    19,000            29,600          29,623
+Top                10,000            11,900          11,916
+Flat               121,000           194,000         193,983
+=================  ================  ==============  ==================
+
+The flat count holds four banks. The synthesized counts are those of the
+synthesis netlist, before scan insertion and layout.
+
 2 Function
 ==========
 
@@ -185,9 +211,9 @@ Edge   Place            Action
 
 A row thus reaches its SRAM write 7 edges after acceptance when it is granted
 at once, within the 8-cycle limit. Edge 8 is the margin for one cycle of hold,
-in S1 behind a drain read or a forced merge grant (ECO revision), or in the
-top's skid entry or port register after a bank lowers ``in_ready``. The base
-revision holds no row. The port register was added after the top's first
+in S1 behind a drain read or a forced merge grant (ECO revision, section 9.3),
+or in the top's skid entry or port register after a bank lowers ``in_ready``.
+The base revision holds no row. The port register was added after the top's first
 tree (r08, r10), where the array control inputs ran through the sequencer's
 drop logic into the lanes' clock gate enables and missed setup by 430 ps.
 
@@ -352,7 +378,7 @@ rows per 1,000 cycles from the first row of the first tile to the last result
 of the second, and ``FIGURE drain_cycles N``, the cycles from the ``arr_last``
 transfer of the second tile to its last result transfer. The second figure
 includes the marker wait, so it bounds the drain time from above. In the ECO
-revision the run also prints ``FIGURE fold_wait_max N``.
+revision the run also prints ``FIGURE fold_wait_max N`` (section 9.5).
 
 3 Interfaces
 ============
@@ -551,8 +577,8 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 
 Scan is full: every flop except the reset synchronizer stages is a scan flop.
 Chains are stitched by location within each level, hold at most 400 flops (at
-most 395 in a bank, leaving room for the ECO's flops), and never mix clock
-domains. A synchronizer's stages stay adjacent in a chain, and no chain ends
+most 395 in a bank, leaving room for the ECO's flops, section 9.6), and never
+mix clock domains. A synchronizer's stages stay adjacent in a chain, and no chain ends
 on a first stage. Each level declares its scan ports in its RTL, with outputs
 tied low until the flow stitches them. Chain i always runs from
 ``scan_in[i]`` to ``scan_out[i]``. At the top, the ports above the top's own
@@ -724,12 +750,228 @@ was left out, run r22).
 ================
 
 The functional ECO lands in ``accb_bank`` only, on the arbiter and ready
-paths. It adds a counter of consecutive cycles in which a merge request lost.
-Once it reaches 16, the next cycle grants the merge request in all eight
-SRAMs, ``in_ready`` is low for that cycle, and the operation in S1 holds
-there. Because only one merge request is raised at a time outside the fold
-stall, no merge request then waits more than 17 cycles. The S1 hold and skid
-entry that the ECO uses are in the base revision.
+paths beside the SRAMs, and both revisions ship. In the ECO revision a merge
+request that has lost the read port in sixteen consecutive cycles is granted
+in the next cycle, and the bank's ``in_ready`` is low in that cycle. The
+revision adds five flops and no port. The S1 hold, the top's skid entry in
+front of each bank and the room for five flops in each bank scan chain
+(section 5.4) are in the base revision for it.
+
+9.1 Merge loss counter
+----------------------
+
+A merge request (section 2.3), a fold read or an injection, loses in a cycle
+in which it is raised and not granted. The arbiter of each bank counts
+consecutive losses in the register given below.
+
+================  ==========================================================
+Item              Value
+================  ==========================================================
+Register          ``merge_losses`` in ``accb_bank_arbiter``
+Width             5 bits, values 0 to 16
+Clock             ``core_clk``, ungated, beside ``s1_valid``
+Reset             synchronous, to 0, by the partition's registered ``rst_n``
+                  (``reset_n``), which follows ``core_rst_n``
+Next value        0 after a cycle without a loss, the count plus 1 after a
+                  loss below 16, and 16 after a loss at 16
+Forced cycle      every cycle in which the count is 16 (bit 4 set)
+================  ==========================================================
+
+A cycle with a drain read counts like any other. A count above 16 can only
+be shifted in by scan. It acts as 16, since bit 4 alone marks the forced
+cycle, and it is cleared by the first cycle without a loss.
+
+9.2 Forced cycle
+----------------
+
+If a merge request loses in cycles t to t+15, cycle t+16 is a forced cycle.
+The arbiter then grants in this order: drain read, merge request in a forced
+cycle, S1, merge request. The grants of each case are listed below.
+
+=============================  ============  ===============  ==============
+Cycle                          Drain read    Merge request    S1 operation
+=============================  ============  ===============  ==============
+Drain read requested           granted       loses            holds
+Forced cycle, no drain read    none          granted          holds
+Other cycle, S1 holds an op    none          loses            granted
+Other cycle, S1 empty          none          granted          none
+=============================  ============  ===============  ==============
+
+A forced merge grant reads all eight SRAMs, as every merge grant does, and
+the merge engine takes it as in the base revision. The operation in S1 keeps
+its registers, because their clock gates open only when S1 is free, and it is
+granted in cycle t+17. The counter is 0 again from cycle t+17. The S1 grant
+does not look at the merge request, which keeps the merge engine's compare
+off the lanes' clock gate enables. A request that has lost stays raised until
+its grant (section 9.5), so every forced cycle without a drain read grants a
+merge, and the RTL asserts this (``forced_merge_granted``).
+
+9.3 Ready drop
+--------------
+
+``in_ready`` stays a register. In the ECO revision it is loaded high only
+when the skid entry will be empty and the count below 16 after the edge. It
+is therefore low in every forced cycle, in addition to the base revision's
+cases, and falls at the edge that records the sixteenth loss. No operation
+transfers into the bank in the forced cycle, so the skid entry stays empty
+and the operation in S1 is the only one held. The skid data registers may
+load in that cycle, because their clock gate opens on free space alone
+(section 2.5), but the entry is not marked valid. ``in_ready`` is high again
+in cycle t+17. The bank's skid entry is therefore still reached only behind a
+drain read.
+
+The top's lane register in front of the bank keeps its operation through
+the forced cycle. If the tile sequencer hands the lanes an operation in that
+cycle, the lane's skid entry takes it, and ``arr_ready`` is low in cycle t+17
+because it needs every lane's skid entry empty (section 3.2). The row in the
+port register then leaves one cycle late, and ``arr_ready`` is high again in
+cycle t+18 unless another rule holds it. Under sustained traffic the cycles
+run as given below, for a bank whose merge request lost in cycles t to t+15.
+
+=====  =====  =====================  ===========================  ==========
+Cycle  Count  Bank                   Top lane of the bank         arr_ready
+=====  =====  =====================  ===========================  ==========
+t+15   15     S1 granted, merge      lane register to S1          high
+              loses
+t+16   16     merge granted, S1      lane register holds, skid    high
+              holds, in_ready low    entry takes the next row
+t+17   0      S1 granted             lane register to S1, skid    low
+                                     entry to lane register
+t+18   0      S1 granted             port register row taken      high
+=====  =====  =====================  ===========================  ==========
+
+Each row is held for one cycle at most, in S1, in the lane register or
+skid entry, or in the port register, and reaches its SRAM write at edge 8
+at the latest (section 2.4). The four banks take the same operations and
+fold control, so they force in the same cycles, and upstream sees one cycle
+of ``arr_ready`` low for each forced cycle.
+
+9.4 Meeting cases
+-----------------
+
+The outcome of each case in which the forced cycle meets another request,
+a held row or a reset is given below.
+
+=========================  =================================================
+Case                       Outcome
+=========================  =================================================
+Drain read                 Never met, because a drain starts only with no
+                           fold pending (section 2.6) and no fold starts in
+                           the drain phase. Were it met, the drain read is
+                           granted, the count stays at 16 and ``in_ready``
+                           stays low until the merge is granted.
+Fold stall                 The count runs as outside the stall, and the
+                           merge engine's own order holds: the forced grant
+                           goes to the injection when both are raised.
+                           ``arr_ready`` is already low for the stall, so
+                           the ready drop only holds the lane register one
+                           cycle. ``fold_hold`` and the fold completion are
+                           unchanged.
+Held update and the        The next operation waits in the top's lane
+update after it to the     register through the forced cycle, enters S1 at
+same accumulator           the end of cycle t+17 and is granted in t+18, at
+                           distance 1 from the held update, through the
+                           distance-1 forward. Nothing is lost or taken twice, because
+                           no transfer happens while S1 holds.
+Held update and the        The update granted in t+15 is at distance 2 from
+update before it           the held update instead of 1. The compare is
+                           made in the cycle of the grant (section 2.4), so
+                           the held update gets the distance-2 forward.
+                           A hold changes which forward is selected, never
+                           the value.
+Forced merge and the       The fold of class k reads slot k and injects into
+held update                slot k+1, while the rows in flight are of class
+                           k+2 or k+3, so they never share an accumulator.
+                           An injection and an update that did would be
+                           ordered by forwarding (``doc/interface.rst``,
+                           section 5).
+End-of-tile marker in S1   Held like an update. ``tile_written`` comes one
+                           cycle later.
+Core reset                 ``merge_losses`` returns to 0 with the bank's
+                           registered reset, one edge after the top's, and
+                           the held operation and the fold state are
+                           dropped as in the base revision. ``in_ready`` is
+                           low in reset and rises one cycle after the
+                           partition leaves it. The count starts at 0, so
+                           no forced cycle comes in the first 17 cycles
+                           after release. The minimum length stays 30 ns.
+Ring reset                 Does not reach the bank. The count and a forced
+                           cycle carry on.
+=========================  =================================================
+
+9.5 Wait bound
+--------------
+
+The wait of a merge request is the number of cycles from the first cycle in
+which it is raised to the cycle of its grant, both included. No merge
+request waits more than 17 cycles, for these reasons:
+
+1. A raised request stays raised until its grant. The merge engine's row
+   counters move only at a grant, and ``fold_req`` stays high until the fold
+   is complete, which needs the bank's last injection written.
+2. Outside the fold stall one request is raised at a time (section 2.3), and
+   the cycle before a request is first raised holds either the grant of the
+   previous request or no request. That cycle is not a loss, so the count is
+   0 in the request's first cycle.
+3. A request raised in cycle t outside the fold stall that is not granted in
+   cycles t to t+15 has therefore lost sixteen times. Cycle t+16 is forced,
+   and no drain read meets it, so the request is granted in t+16 at the
+   latest, its 17th cycle. This holds also when the stall begins while the
+   request waits.
+4. In the fold stall the fold read of row r+1 can be raised beside the
+   injection of row r, which ranks above it. The injection obeys item 3 from
+   its own first cycle, in which the count is at most 1. The fold read waits
+   for the injection and for S1. In the stall the top takes no row from its
+   port register, so at most four operations are granted from S1 after
+   ``fold_hold`` is registered in the bank: those in S1, in the lane
+   register and its skid entry, and the end-of-tile marker. A cycle with a
+   merge request and no drain read grants either S1 or the merge, so the
+   read waits at most 4 + 1 + 1 = 6 cycles.
+
+The bound is reached in the sustained workload, whose row stream beats the
+first fold read of every fold sixteen times. The ECO revision's RTL asserts
+it in every run (``inject_wait_bound`` and ``read_wait_bound`` in
+``accb_bank_merge``), and the ECO revision's sustained workload run prints
+the longest wait, counted as above, as ``FIGURE fold_wait_max``. Its limit
+is 17.
+
+9.6 Throughput and implementation
+---------------------------------
+
+A forced cycle costs the sustained workload one transfer cycle at the port,
+and takes one read slot out of the fold stall that follows. Each of a tile's
+nine folds sees one forced cycle, for its first fold read, because its first
+injection is then granted in the stall. The cycle model in the reference
+model gives the figures below for the sustained workload of section 2.8. Its
+drain latency is set from the bench's base drain figure. The bench's
+sustained run gives the same throughput and drain figures on both revisions'
+RTL.
+
+==========================  ==============  ==============
+Figure                      Base revision   ECO revision
+==========================  ==============  ==============
+Rows per 1,000 cycles       912             911
+Drain cycles                544             544
+Longest merge wait          33              17
+Forced cycles (two tiles)   0               18
+Latest SRAM write (edge)    7               8
+==========================  ==============  ==============
+
+The change is a patch to ``accb_bank_arbiter``, with the wait bound's
+assertions in ``accb_bank_merge``, kept in ``eco/`` and applied by make to a
+copy of the frozen RTL. The ports and their budgets are unchanged. The five
+counter flops are free-running ``core_clk`` flops like ``s1_valid``, so in
+the layout they take the arbiter's clock leaf and join its scan chain, which
+has room for them. Synthesized alone, the arbiter grows from 21 to 49
+cells, which adds 28 cells, 5 of them flops. The whole bank synthesizes to
+38,093 cells against 38,111 for the base revision, because ABC maps the
+flattened logic afresh, so a whole synthesis does not measure the change.
+
+The ECO's size limit (at most 200 cells) is judged on the layout: the
+instances of the ECO revision's final bank database are compared with
+those of the base revision's. Added and moved instances count against
+the limit, and removed and resized ones are listed. Macros and pins must
+match exactly.
 
 10 RTL freeze
 =============
@@ -749,7 +991,7 @@ Level       Width (um)   Height (um)  Area (um2)   Placed utilization
 ==========  ===========  ===========  ===========  ===================
 Bank        178.956      95.31        17,056.3     52% (target 52%)
 Drain       45.306       167.94       7,608.7      59% (target 58%)
-Top (die)   248.4        397.44       98,724.9     n/a
+Top (die)   248.4        397.44       98,724.1     n/a
 ==========  ===========  ===========  ===========  ===================
 
 The placed utilizations are those of run r18.

@@ -15,6 +15,7 @@
 # integers weighs 2^(max(er,1) + max(ec,1) - 2150).
 
 from fractions import Fraction
+import random
 import struct
 
 ROWS              = 32
@@ -487,3 +488,357 @@ def truncated_reference(total, row_exponent, column_exponent, base):
 
 def product_reference(a, b, row, column):
     return sum((Fraction(a[row][t]) * Fraction(b[t][column]) for t in range(len(b))), Fraction(0))
+
+
+# -----------------------------------------------------------------------------
+# Cycle model of the row flow, bank arbiter and fold sequencer
+# -----------------------------------------------------------------------------
+
+# The model follows, register by register, the top's port register, tile
+# sequencer and the lane in front of a bank, and the bank's S1, skid entry,
+# arbiter and merge request sequencer. eco selects the ECO revision's forced merge grant and
+# ready drop. One bank stands for all four, because every bank takes the same
+# operations and folds the same rows, so their grants and fold_done agree in
+# every cycle. Exponents are taken as held. The drain is a fixed latency from
+# drain_start to the first of 512 result transfers, one per cycle with
+# res_ready high, set so that the base revision's sustained workload drains
+# in the 544 cycles (arr_last transfer to last result) that its bench run
+# measures.
+
+MERGE_LOSS_LIMIT = 16
+MERGE_WAIT_LIMIT = MERGE_LOSS_LIMIT + 1
+WRITE_EDGE_LIMIT = 8
+DRAIN_LATENCY    = 22
+WORKLOAD_CHUNKS  = 8
+
+
+def class_pairs(klass):
+    return sum(1 for i in range(LIMBS) if 0 <= klass - i < LIMBS)
+
+
+def workload_rows(top_class=TOP_CLASS, chunks=WORKLOAD_CHUNKS):
+    # Every slice pair of every class, chunks K-chunks each: (row, class, last)
+    rows = []
+    for klass in range(top_class + 1):
+        for _ in range(class_pairs(klass) * chunks):
+            for r in range(ROWS):
+                rows.append((r, klass, False))
+    rows[-1] = rows[-1][:2] + (True,)
+    return rows
+
+
+class FlowModel:
+
+    def __init__(self, eco=False):
+        self.eco = eco
+        self.cycle = 0
+
+        # Top: port register, the lane in front of the bank, tile sequencer
+        self.arr_ready = False
+        self.port = None
+        self.head = None
+        self.skid = None
+        self.tile_class = 0
+        self.fold_base = 0
+        self.fold_req = False
+        self.fold_armed = False
+        self.fold_done_reg = False
+        self.fold_hold = False
+        self.tile_ended = False
+        self.marker_pending = False
+        self.written = False
+        self.drain_start = False
+        self.drain_active = False
+        self.drain_end = False
+        self.last_transfer = None
+
+        # Bank: S1, skid entry, ready, loss counter, merge engine, stages
+        self.in_ready = False
+        self.s1 = None
+        self.bank_skid = None
+        self.merge_losses = 0
+        self.fold_req_q = False
+        self.fold_hold_q = False
+        self.read_row = 0
+        self.inject_row = 0
+        self.read_recent = False
+        self.written_rows = 0
+        self.fold_done = False
+        self.stages = [None] * 4
+        self.tile_written = False
+
+        # Measurements
+        self.folds = 0
+        self.accepted = []
+        self.granted = []
+        self.inject_wait = 0
+        self.read_wait = 0
+        self.merge_waits = []
+        self.loss_streak = 0
+        self.loss_streak_max = 0
+        self.forced_cycles = []
+        self.ready_low_cycles = []
+        self.arr_ready_low_cycles = 0
+        self.bank_skid_loads = 0
+        self.drops = 0
+        self.first_row_cycle = None
+        self.last_arr_last_cycle = None
+        self.result_cycles = []
+
+    # Merge engine requests, from its registers
+
+    def _merge_requests(self):
+        outstanding = self.read_row - self.inject_row
+        inject = (self.fold_req_q and outstanding != 0
+                  and not (self.read_recent and outstanding == 1))
+        read = (self.fold_req_q and self.read_row != ROWS
+                and (outstanding == 0 or (self.fold_hold_q and outstanding == 1)))
+        return inject, read
+
+    def step(self, offered):
+        # offered: (serial, row, class, last) while the array holds a row
+        cycle = self.cycle
+
+        # Bank arbiter, the injection ranking above the fold read
+        inject_request, read_request = self._merge_requests()
+        if inject_request:
+            request = ('inject', self.inject_row)
+        elif read_request:
+            request = ('fold', self.read_row)
+        else:
+            request = None
+        forced = self.eco and self.merge_losses == MERGE_LOSS_LIMIT
+        grant_s1 = self.s1 is not None and not forced
+        grant_merge = request is not None and (self.s1 is None or forced)
+        lost = request is not None and not grant_merge
+        if not lost:
+            losses_next = 0
+        elif forced:
+            losses_next = self.merge_losses
+        else:
+            losses_next = self.merge_losses + 1
+
+        bank_transfer = self.head is not None and self.in_ready
+        s1_free = self.s1 is None or grant_s1
+        if s1_free:
+            s1_next = self.bank_skid if self.bank_skid is not None else (self.head if bank_transfer else None)
+            bank_skid_next = None
+        else:
+            s1_next = self.s1
+            bank_skid_next = self.bank_skid if self.bank_skid is not None else (self.head if bank_transfer else None)
+        in_ready_next = bank_skid_next is None and not (self.eco and losses_next == MERGE_LOSS_LIMIT)
+
+        # Tile sequencer: row take and drop rules
+        lanes_free = self.skid is None
+        port_take = self.port is not None and lanes_free and not self.fold_hold and not self.tile_ended
+        drop = False
+        raise_class = False
+        if self.port is not None:
+            _, port_row, port_class, port_last = self.port
+            class_is_next = port_class == self.tile_class + 1
+            drop = (port_class < self.tile_class or port_class > self.tile_class + 1
+                    or port_class > TOP_CLASS
+                    or (class_is_next and (port_row != 0 or self.fold_req)))
+            raise_class = port_take and not drop and class_is_next
+        row_enq = port_take and not drop
+        marker_enq = self.marker_pending and lanes_free
+        if row_enq:
+            serial, port_row, port_class, _ = self.port
+            enq_op = ('update', serial, port_row, port_class % SLOTS)
+        elif marker_enq:
+            enq_op = ('marker', None, None, None)
+        else:
+            enq_op = None
+
+        # Lane in front of the bank
+        leave = bank_transfer
+        if self.skid is not None:
+            head_next = self.skid if leave else self.head
+            skid_next = None if leave else self.skid
+        else:
+            if enq_op is not None and (leave or self.head is None):
+                head_next = enq_op
+            elif leave:
+                head_next = None
+            else:
+                head_next = self.head
+            skid_next = enq_op if (enq_op is not None and self.head is not None and not leave) else None
+
+        # Fold and tile state
+        fold_complete = self.fold_req and self.fold_armed and self.fold_done_reg
+        if self.drain_end:
+            tile_class_next = 0
+            fold_base_next = 0
+        else:
+            tile_class_next = self.port[2] if raise_class else self.tile_class
+            fold_base_next = self.fold_base + 1 if fold_complete else self.fold_base
+        if raise_class:
+            port_class = self.port[2]
+            pending = (port_class - self.fold_base) % 16 == 3 and port_class <= TOP_CLASS - 1
+        else:
+            pending = self.fold_req and not fold_complete
+        fold_pending_next = not self.drain_end and pending
+        stall_next = fold_pending_next and (self.fold_hold or (port_take and self.port[1] == ROWS - 1))
+        port_last_taken = port_take and self.port[3]
+        tile_ended_next = not self.drain_end and (self.tile_ended or port_last_taken)
+
+        # Array port
+        transfer = offered is not None and self.arr_ready
+        port_next = offered if transfer else (self.port if not port_take else None)
+        if self.arr_ready:
+            port_row_next = offered[1] if offered is not None else None
+            port_last_next = offered[3] if offered is not None else False
+        elif self.port is not None:
+            port_row_next = self.port[1]
+            port_last_next = self.port[3]
+        else:
+            port_row_next = None
+            port_last_next = False
+        port_block_next = port_next is not None and (port_last_next or (port_row_next == ROWS - 1 and fold_pending_next))
+        ready_block_next = tile_ended_next or stall_next or port_block_next
+        arr_ready_next = not ready_block_next and skid_next is None
+
+        # Drain partition, fixed latency
+        drain_ready = (self.tile_ended and self.written and not self.fold_req and not self.drain_active)
+        last_result = self.last_transfer is not None and cycle == self.last_transfer + 1
+        if self.drain_start:
+            first = cycle + DRAIN_LATENCY
+            self.result_cycles.extend(range(first, first + RESULT_TRANSFERS))
+            self.last_transfer = first + RESULT_TRANSFERS - 1
+
+        # Measurements of this cycle
+        if transfer:
+            self.accepted.append((offered[0], cycle))
+            if self.first_row_cycle is None:
+                self.first_row_cycle = cycle
+            if offered[3]:
+                self.last_arr_last_cycle = cycle
+        if not self.arr_ready:
+            self.arr_ready_low_cycles += 1
+        if forced:
+            self.forced_cycles.append(cycle)
+        if not self.in_ready and cycle > 0:
+            self.ready_low_cycles.append(cycle)
+
+        # Waits run from a request's first cycle to its grant, both included
+        inject_granted = grant_merge and inject_request
+        read_granted = grant_merge and not inject_request
+        if inject_granted:
+            self.merge_waits.append(self.inject_wait + 1)
+        if read_granted:
+            self.merge_waits.append(self.read_wait + 1)
+        self.inject_wait = self.inject_wait + 1 if inject_request and not inject_granted else 0
+        self.read_wait = self.read_wait + 1 if read_request and not read_granted else 0
+
+        self.loss_streak = self.loss_streak + 1 if lost else 0
+        self.loss_streak_max = max(self.loss_streak_max, self.loss_streak)
+        if grant_s1 and self.s1[0] == 'update':
+            self.granted.append((self.s1[1], cycle))
+        if not s1_free and bank_transfer and self.bank_skid is None:
+            self.bank_skid_loads += 1
+        if port_take and drop:
+            self.drops += 1
+
+        # Bank registers
+        fold_done_now = self.fold_done
+        tile_written_now = self.tile_written
+        if grant_s1:
+            granted = self.s1[0]
+        elif grant_merge:
+            granted = request[0]
+        else:
+            granted = None
+        s5 = self.stages[3]
+        self.tile_written = s5 == 'marker'
+        if self.fold_req_q:
+            if s5 == 'inject':
+                if self.written_rows == ROWS - 1:
+                    self.fold_done = True
+                self.written_rows += 1
+            self.read_recent = grant_merge and request[0] == 'fold'
+            if grant_merge and request[0] == 'inject':
+                self.inject_row += 1
+            if grant_merge and request[0] == 'fold':
+                self.read_row += 1
+        else:
+            self.read_row = 0
+            self.inject_row = 0
+            self.read_recent = False
+            self.written_rows = 0
+            self.fold_done = False
+        if self.fold_req and not self.fold_req_q:
+            self.folds += 1
+        self.fold_req_q = self.fold_req
+        self.fold_hold_q = self.fold_hold
+        self.stages = [granted] + self.stages[:3]
+        self.s1 = s1_next
+        self.bank_skid = bank_skid_next
+        self.merge_losses = losses_next
+        self.in_ready = in_ready_next
+
+        # Top registers
+        if fold_complete:
+            self.fold_armed = False
+        elif not self.fold_done_reg:
+            self.fold_armed = True
+        self.fold_done_reg = fold_done_now
+        self.tile_class = tile_class_next
+        self.fold_base = fold_base_next
+        self.fold_req = fold_pending_next
+        self.fold_hold = stall_next
+        if port_last_taken:
+            self.marker_pending = True
+        elif marker_enq:
+            self.marker_pending = False
+        self.written = False if self.drain_end else (self.written or tile_written_now)
+        self.tile_ended = tile_ended_next
+        self.drain_start = drain_ready
+        if drain_ready:
+            self.drain_active = True
+        elif self.drain_end:
+            self.drain_active = False
+        self.drain_end = last_result
+        self.head = head_next
+        self.skid = skid_next
+        self.port = port_next
+        self.arr_ready = arr_ready_next
+        self.cycle += 1
+        return transfer
+
+
+def run_workload(eco=False, tiles=2, top_class=TOP_CLASS, chunks=WORKLOAD_CHUNKS,
+                 gap_percent=0, gap_max=0, seed=0, limit=100000):
+    # With no gaps this is the bench's sustained workload: the array offers
+    # its next row in every cycle and res_ready stays high.
+    generator = random.Random(seed)
+    flow = FlowModel(eco)
+    rows = []
+    for _ in range(tiles):
+        rows.extend(workload_rows(top_class, chunks))
+    offered = 0
+    gap = 0
+    while len(flow.result_cycles) < tiles * RESULT_TRANSFERS or flow.cycle <= flow.result_cycles[-1] + 3:
+        if flow.cycle == limit:
+            raise ValueError('workload did not finish in %d cycles' % limit)
+        row = None
+        if gap:
+            gap -= 1
+        elif offered < len(rows):
+            row = (offered,) + rows[offered]
+        if flow.step(row):
+            offered += 1
+            if generator.randrange(100) < gap_percent:
+                gap = generator.randint(1, gap_max)
+
+    last_result = flow.result_cycles[-1]
+    write_edges = [grant - accept + 4 for (_, accept), (_, grant) in zip(flow.accepted, flow.granted)]
+    return {
+        'flow': flow,
+        'rows': offered,
+        'rows_per_kcycle': offered * 1000 // (last_result - flow.first_row_cycle),
+        'drain_cycles': last_result - flow.last_arr_last_cycle,
+        'fold_wait_max': max(flow.merge_waits),
+        'loss_streak_max': flow.loss_streak_max,
+        'forced_cycles': len(flow.forced_cycles),
+        'write_edge_max': max(write_edges),
+    }

@@ -264,5 +264,63 @@ class Tiles(unittest.TestCase):
             self.assertEqual(model.run_tile(rows, exponents), transfers, name)
 
 
+class MergeGrant(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.base = model.run_workload(eco=False)
+        cls.eco = model.run_workload(eco=True)
+
+    def test_workload_size(self):
+        for result in (self.base, self.eco):
+            self.assertEqual(result['rows'], 2 * 12544)
+            self.assertEqual(result['flow'].folds, 2 * 9)
+            self.assertEqual(result['flow'].drops, 0)
+
+    def test_base_waits_are_unbounded(self):
+        # The first fold read of a fold loses to a whole chunk of rows
+        self.assertGreater(self.base['fold_wait_max'], model.MERGE_WAIT_LIMIT)
+        self.assertEqual(self.base['forced_cycles'], 0)
+
+    def test_wait_bound(self):
+        self.assertEqual(self.eco['fold_wait_max'], model.MERGE_WAIT_LIMIT)
+        self.assertEqual(self.eco['loss_streak_max'], model.MERGE_LOSS_LIMIT)
+        self.assertEqual(len(self.eco['flow'].merge_waits), 2 * 9 * 2 * model.ROWS)
+
+    def test_throughput(self):
+        self.assertGreaterEqual(self.base['rows_per_kcycle'], 900)
+        self.assertGreaterEqual(self.eco['rows_per_kcycle'], 900)
+        self.assertLessEqual(self.eco['drain_cycles'], 560)
+
+    def test_ready_low_only_in_forced_cycles(self):
+        flow = self.eco['flow']
+        self.assertTrue(flow.forced_cycles)
+        self.assertEqual(flow.ready_low_cycles, flow.forced_cycles)
+        self.assertEqual(flow.bank_skid_loads, 0)
+
+    def test_each_forced_cycle_costs_one_port_cycle(self):
+        extra = self.eco['flow'].arr_ready_low_cycles - self.base['flow'].arr_ready_low_cycles
+        self.assertEqual(extra, self.eco['forced_cycles'])
+
+    def test_rows_granted_once_in_order(self):
+        for result in (self.base, self.eco):
+            flow = result['flow']
+            self.assertEqual([serial for serial, _ in flow.granted], [serial for serial, _ in flow.accepted])
+
+    def test_row_writes_within_eight_edges(self):
+        self.assertEqual(self.base['write_edge_max'], 7)
+        self.assertEqual(self.eco['write_edge_max'], model.WRITE_EDGE_LIMIT)
+
+    def test_wait_bound_with_source_gaps(self):
+        for seed in range(6):
+            result = model.run_workload(eco=True, chunks=1, gap_percent=(10, 30, 60)[seed % 3],
+                                        gap_max=(3, 20)[seed % 2], seed=seed)
+            self.assertLessEqual(result['fold_wait_max'], model.MERGE_WAIT_LIMIT)
+            self.assertLessEqual(result['write_edge_max'], model.WRITE_EDGE_LIMIT)
+            flow = result['flow']
+            self.assertEqual(flow.ready_low_cycles, flow.forced_cycles)
+            self.assertEqual([serial for serial, _ in flow.granted], [serial for serial, _ in flow.accepted])
+
+
 if __name__ == '__main__':
     unittest.main()

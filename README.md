@@ -24,7 +24,7 @@ gives SIGNOFF PASS on the top, the bank and the drain. The cell count
 stays a miss and the ECO revision is not started (see Open). RTL freeze is declared at commit
 ae7d54a (specification, section 10), with the outline that the
 utilization targets give: bank 178.956 x 95.31 um (17,056.3 um2), drain
-45.306 x 167.94 um (7,608.7 um2), die 248.4 x 397.44 um (98,724.9 um2).
+45.306 x 167.94 um (7,608.7 um2), die 248.4 x 397.44 um (98,724.1 um2).
 
 The bank and the drain are signed off. Their timing views were written
 again in r22 without the ports' driving cells, which the views had
