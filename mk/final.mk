@@ -106,6 +106,7 @@ $(foreach level,$(LEVELS),signoff-$(level)):
 # command's.
 OWN_CHECKS := flat-timing scan-shift fourstate check-layout
 
-flat-timing scan-shift check-layout: $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(FINAL_FILES)))
+FINAL_OF_ALL := $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(FINAL_FILES)))
+flat-timing scan-shift $(foreach level,$(LEVELS),check-layout-$(level)): $(FINAL_OF_ALL)
 
 signoff: $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS)

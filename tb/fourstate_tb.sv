@@ -13,12 +13,16 @@ module fourstate_tb;
   localparam int  RESULTS    = 512;
   localparam real TIMEOUT_NS = 5000.0;
 
+  // Written back from Yosys, the RTL carries no package, so the chain count
+  // of accb_pkg (12 top, 4 x 29 bank, 18 drain) is repeated here.
+  localparam int  SCAN_CHAINS = 146;
+
   logic           core_clk = 1'b0;
   logic           ring_clk = 1'b0;
   logic           core_rst_n;
   logic           ring_rst_n;
-  logic [143:0]   scan_in = '0;
-  logic [143:0]   scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
   logic           arr_valid;
   logic [4:0]     arr_row;
   logic [3:0]     arr_class;
