@@ -18,12 +18,14 @@ CI_STEPS_DIR := $(CI_DIR)/steps
 # every iteration and slows down far beyond its share of a full machine,
 # so the sign-off runs yield to it (nice). The top's sign-off run is the longest,
 # since its mutants run the whole design, and it gets the most cores.
-CI_CORES_accb_top   := 6
-CI_CORES_accb_bank  := 4
-CI_CORES_accb_drain := 4
-CI_CORES_EARLY      := 2
-CI_CHECK_THREADS    := 2
-CI_JOBS             := 10
+# A machine that is running a flow beside CI can set fewer (CI_JOBS=3,
+# CI_CORES_accb_top=3 and so on), since each bench build takes up to 5 GB.
+CI_CORES_accb_top   ?= 6
+CI_CORES_accb_bank  ?= 4
+CI_CORES_accb_drain ?= 4
+CI_CORES_EARLY      ?= 2
+CI_CHECK_THREADS    ?= 2
+CI_JOBS             ?= 10
 CI_NICE             := nice -n 10
 
 CI_OPENROAD := openroad -threads $(CI_CHECK_THREADS) -no_init -no_splash -exit
