@@ -92,7 +92,7 @@ The findings are listed in the table below.
      - ECO forced cycle needs an internal stall
      - minor
      - S1 hold and skid entry in the base revision (spec 2.5, 9)
-     - ECO bench (open)
+     - ECO bench ``hazard``, ``folds`` (pass on the patched RTL; the ECO revision's sign-off is open)
    * - 14
      - Scan stitching splits a synchronizer or leaves no room for the ECO
      - minor
@@ -112,12 +112,12 @@ The findings are listed in the table below.
      - Fold injections have no place in arbitration, so the ECO's 17-cycle limit fails
      - serious
      - Injections rank below array updates and count as merge requests; the next fold read waits for the previous injection outside the fold stall (spec 2.3)
-     - ``folds``, ECO bench (open)
+     - ``folds``; ECO bench ``folds`` and ``workload`` (pass on the patched RTL; the ECO revision's sign-off is open)
    * - 18
      - The ECO relies on a stall the base never exercises
      - serious
      - S1 hold is a stated ECO provision in the base RTL; the ECO patch runs the full bench before the base freezes (spec 2.5, 9)
-     - ECO bench with forced grants between updates to one accumulator (open)
+     - ECO bench ``hazard`` with forced grants between updates to one accumulator at distances 1 to 3 (passes on the patched RTL; the ECO revision's sign-off is open)
    * - 19
      - Core reset during a ring access leaves the requester without a response
      - serious
@@ -143,6 +143,37 @@ The findings are listed in the table below.
      - serious
      - Each bank routes no signal on M5 or M6 within 12 um of its east edge, and its abstract leaves that strip open to the top except for its straps, which join its supply pins (floorplan 2.4, spec 6). The top places no cells in the channels between banks west of the strips nor beside the drain's north end, and its own chain ports stand beside their chain ends (floorplan 4.1, 4.2). The top's global route reached zero overflow (r18: 26,247 in r17); its hold on global route parasitics is still open
      - flow runs r17, r18 (open: the top's detailed route)
+
+The ECO revision's specification (section 9) and its RTL patch were read
+by a reviewer who had no part in them and had only the requirements and
+those texts. The reviewer worked the cases of the forced grant cycle by
+cycle and ran the patched RTL through the base bench. No serious fault was
+found. The minor ones are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The sustained workload on the patched RTL prints no merge wait, so the 17-cycle bound rests on an assertion that never fires
+     - minor
+     - The wait is defined once (spec 9.5), and the ECO revision's workload run prints it as ``FIGURE fold_wait_max``, held to at most 17
+     - ECO bench ``workload``: ``fold_wait_max`` 17 (passes on the patched RTL; the ECO revision's sign-off is open)
+   * - 25
+     - The ECO's cell count is taken from synthesizing the arbiter alone, which does not measure cells added or moved in the layout
+     - minor
+     - The limit is judged on the layout, against the base revision's final bank database, with removed and resized cells listed (spec 9.6)
+     - ECO layout check (open)
+   * - 26
+     - The ECO configuration's coverage exclusions hide the first-stage hold, which forced cycles reach in 174 cycles of the bench, and give a false reason (the forced grant filling the skid entry)
+     - minor
+     - The ECO configuration covers the hold branch; the skid-entry exclusions stay, because ``in_ready`` is low in every cycle in which S1 holds outside a drain read (spec 9.3)
+     - ECO coverage run: 100% of lines and branches with the corrected exclusions (the ECO revision's sign-off is open)
 
 2 Open items
 ============
