@@ -219,3 +219,4 @@ include mk/sim_checks.mk
 include mk/layout_checks.mk
 include model/model.mk
 include mk/ci.mk
+include mk/eco.mk
