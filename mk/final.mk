@@ -110,3 +110,10 @@ FINAL_OF_ALL := $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(FINAL_FI
 flat-timing scan-shift $(foreach level,$(LEVELS),check-layout-$(level)): $(FINAL_OF_ALL)
 
 signoff: $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Floorplan picture of the whole block
+# ----------------------------------------------------------------------------
+
+build/accb_top/block.svg: build/accb_top/6_final.def $(macro_lefs_accb_top) scripts/block_picture.py
+	python3 scripts/block_picture.py $< $(macro_lefs_accb_top) --output $@
