@@ -221,9 +221,57 @@ Configuration   No.   Survivor                                    Answer
                                                                   cycles, beyond a short run.
 ==============  ====  ==========================================  ==================================================
 
-4 Not yet run
+4 ECO revision
+==============
+
+The ECO revision's bench is the base bench patched by
+``eco/accb_tb_merge_grant.patch`` with the cycle model ``tb/accb_flow_pkg.sv``,
+run on the patched RTL through ``signoff/accb_bank_eco.toml`` and
+``signoff/accb_top_eco.toml``. The model predicts ``arr_ready`` in every
+cycle from the rows offered at the port, and every run fails on a
+difference, on a merge wait above 17 cycles or on an SRAM write later than
+edge 8. Its cases are given below.
+
+============  ==============================================================
+Run           ECO case
+============  ==============================================================
+``workload``  prints ``FIGURE fold_wait_max``; every forced cycle is seen as
+              one cycle of ``arr_ready`` low
+``hazard``    rows that repeat one row, or alternate two or three, so that
+              the held update has neighbours on one accumulator at
+              distances 1 to 3 (review case 3)
+``folds``     losses of exactly 15 and 16, with ``arr_ready`` checked in the
+              cycles around each grant; forced cycles in the fold stall and
+              just before a drain, with the end-of-tile marker held in S1
+resets        ``core_reset``, ``ring_reset`` and ``resets_together`` assert
+              their reset inside a forced cycle
+============  ==============================================================
+
+Runs in scratch folders of this session, on the patched RTL, gave the
+results below. They are not the ECO revision's sign-off, which needs its
+layout.
+
+====================================================  =====================================
+Run                                                   Result
+====================================================  =====================================
+bank, ``--only lock,design,bench``                    PASS; ``fold_wait_max`` 17,
+                                                      ``rows_per_kcycle`` 911, 18 forced
+                                                      cycles in the workload
+bank, ``--only mutants``                              PASS: 28 of 30 (93.3%), control 17 of
+                                                      20; survivors 2, 9, 92, 93 and 108 are
+                                                      those of the base revision
+bank, ``--only coverage``, corrected exclusions       PASS: lines and branches 100%
+top, ``--only lock,design,bench``                     PASS, same figures
+====================================================  =====================================
+
+The top ECO configuration's coverage and mutants, and with them the base
+top's survivors 8 and 20, have not been run. The bank's ``in_ready`` and
+the forced grant are seen only through the model and ``arr_ready``, not
+directly. The model was written by the author of the specification's
+section 9, so it shares that reading of it.
+
+5 Not yet run
 =============
 
-Gate-level simulation and the ECO revision's bench have not been run. They
-belong to the first full pass and stand open in the README. The scan shift
+Gate-level simulation of the ECO revision has not been run. The scan shift
 and four-state simulations are described in ``doc/checks.rst``.
