@@ -247,8 +247,8 @@ resets        ``core_reset``, ``ring_reset`` and ``resets_together`` assert
               their reset inside a forced cycle
 ============  ==============================================================
 
-Runs in scratch folders of this session, on the patched RTL, gave the
-results below. They are not the ECO revision's sign-off, which needs its
+Runs on the patched RTL, outside the build folder, gave the results
+below. They are not the ECO revision's sign-off, which needs its
 layout.
 
 ====================================================  =====================================
@@ -267,8 +267,8 @@ top, ``--only lock,design,bench``                     PASS, same figures
 The top ECO configuration's coverage and mutants, and with them the base
 top's survivors 8 and 20, have not been run. The bank's ``in_ready`` and
 the forced grant are seen only through the model and ``arr_ready``, not
-directly. The model was written by the author of the specification's
-section 9, so it shares that reading of it.
+directly, and the model and section 9 of the specification rest on one
+reading of the requirement.
 
 5 Not yet run
 =============
