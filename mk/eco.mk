@@ -54,7 +54,7 @@ eco-rtl: $(ECO_DIR)/rtl.done $(ECO_DIR)/tb.done
 # it runs inside the ECO folder, with links back to the flow and the kit.
 $(ECO_DIR)/build/accb_bank/1_synth.v: $(ECO_DIR)/rtl.done flow/lib/synth.tcl flow/accb_bank/setup.tcl $(KIT)
 	mkdir -p $(@D)/logs $(@D)/reports
-	ln -sfn ../../flow $(ECO_DIR)/flow
+	ln -sfn $(CURDIR)/flow $(ECO_DIR)/flow
 	ln -sfn ../../kit $(ECO_DIR)/build/kit
 	cd $(ECO_DIR) && DESIGN=accb_bank $(YOSYS) -q -l build/accb_bank/logs/1_synth.log -c flow/lib/synth.tcl
 
