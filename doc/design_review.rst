@@ -62,7 +62,7 @@ The findings are listed in the table below.
      - Flops behind closed clock gates miss the synchronous reset
      - serious
      - Every gate's enable includes the synchronous reset of the registers it gates (spec 5.2)
-     - ``resets_together``; four-state simulation (open)
+     - ``resets_together``; four-state simulation of both resets together at their minimum length (``make fourstate``, r23)
    * - 8
      - SRAM channel of 8 um cannot hold the interface registers
      - serious
@@ -87,7 +87,7 @@ The findings are listed in the table below.
      - Hold across partition edges has no margin
      - minor
      - 20 ps minimum-delay budget at each boundary (spec 8)
-     - flat hold at FF (open)
+     - flat hold at FF: +3.4 ps (r22); open for the from-empty top of r23
    * - 13
      - ECO forced cycle needs an internal stall
      - minor
@@ -97,7 +97,7 @@ The findings are listed in the table below.
      - Scan stitching splits a synchronizer or leaves no room for the ECO
      - minor
      - Stages adjacent, no chain ends on a first stage, bank chains at most 395 flops
-     - scan target check (open)
+     - scan target check (``ci-targets``, CI at 24e988e); scan shift through every chain of the bank (29) and the drain (18), r23, and of the top (146), r22
    * - 15
      - ``DRAIN_LANES`` other than 2 breaks a budget
      - minor
@@ -141,8 +141,8 @@ The findings are listed in the table below.
    * - 23
      - Top global route: banks 2 and 3 stand wholly above the drain, so their 376 drain signals must pass the drain's north end in the 10 um vertical channel, the only place where the top has vertical tracks below M7 and a horizontal layer to reach them; 26,247 overflows
      - serious
-     - Each bank routes no signal on M5 or M6 within 12 um of its east edge, and its abstract leaves that strip open to the top except for its straps, which join its supply pins (floorplan 2.4, spec 6). The top places no cells in the channels between banks west of the strips nor beside the drain's north end, and its own chain ports stand beside their chain ends (floorplan 4.1, 4.2). The top's global route reached zero overflow (r18: 26,247 in r17); its hold on global route parasitics is still open
-     - flow runs r17, r18 (open: the top's detailed route)
+     - Each bank routes no signal on M5 or M6 within 12 um of its east edge, and its abstract leaves that strip open to the top except for its straps, which join its supply pins (floorplan 2.4, spec 6). The top places no cells in the channels between banks west of the strips nor beside the drain's north end, and its own chain ports stand beside their chain ends (floorplan 4.1, 4.2). The top's global route reached zero overflow (r18: 26,247 in r17)
+     - flow runs r17, r18; detailed route with 0 violations and SIGNOFF PASS in r22, 0 violations in r23
 
 The ECO revision's specification (section 9) and its RTL patch were read
 by a reviewer who had no part in them and had only the requirements and

@@ -46,10 +46,14 @@ r21     bank        signed off           +6.2        0.0          +0.7    383   
 r21     drain       signed off           +6.7        0.0          +3.9    0         0      4,879, 64%
 r21     top         final stage          +6.0        0.0          +4.6    0         2      78,978, 80%
 r22     top         signed off           +14.0       0.0          +3.4    0         0      78,972, 80%
+r23     bank        signed off           +6.0        0.0          +0.7    383       0      7,541, 58%
+r23     drain       signed off           +6.7        0.0          +3.9    0         0      4,834, 64%
+r23     top         global route         -442.3      n/a          -14.7   0         n/a    first ECO round at landing
 ======  ==========  ===================  ==========  ===========  ======  ========  =====  ==================
 
 The records are ``r01_first_synthesis.rst`` to
-``r22_top_rebuilt.rst``.
+``r23_from_empty.rst``. The r23 rows of the partitions give their
+from-empty build's sign-off runs.
 For r19 the DRC column gives the routing violations that the ECO stage's
 router left; the sign-off DRC, run on 200 of the die's 1,000 windows,
 passed.
