@@ -182,7 +182,32 @@ to 145.2 ps at their inputs. The first ECO round started from -458.0 ps
 setup and -55.4 ps hold on the route's extraction. The cause had not been
 examined when this record was written.
 
-5 Not done or not checked
+5 ECO revision's layout on the r23 bank
+=======================================
+
+``make eco-bank eco-check`` (commit 09c9465, 4 threads) took r23's signed-off
+bank to the ECO revision's bank in a separate clone, in 53 minutes. The
+patch found by function against the patched synthesis changes 8 pins and
+adds the counter and the new ``in_ready`` input. The own check's lines
+are below.
+
+.. code-block:: text
+
+   cells: 34 added, 0 moved, 0 resized, 1 removed
+   removed: _35400_
+   pins: 535, 0 changed
+   clock tree: 2286 nets, 5 new flops as sinks
+   scan: 29 chains, longest 390 flops, 11144 flops chained
+   PASS
+
+The incremental route ended with 0 violations. The final stage reads
+-77.1 ps of setup (TNS -5,154.9 ps) and -2.1 ps of hold, against +6.1 ps
+and +0.7 ps on the base bank's final stage, and warns that its SPEF names
+nets of the new flops (``u_arbiter.merge_losses[3]$_DFF_P_``) that the
+timer does not find. The paths behind the miss were not read. The stage
+has no repair round after its route.
+
+6 Not done or not checked
 =========================
 
 * The top's build after its first ECO round, its sign-off run, flat
@@ -193,5 +218,6 @@ examined when this record was written.
 * The lock comparison of the drain's sign-off run had nothing to compare
   in the clone, and was not applicable there. The bank's run compared it
   and passed.
+* The ECO bank's setup and hold misses, and its sign-off.
 * The stage times are inflated by other jobs on the machine, and the
   bank's first detailed route was lost to the out-of-memory killer.

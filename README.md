@@ -35,7 +35,8 @@ The ECO revision (forced merge grant, specification section 9) has its
 specification, RTL patch, reference model, bench cases and sign-off
 configurations; its bench passes on the patched RTL (`fold_wait_max` 17,
 911 rows per 1,000 cycles). Its layout stage has not yet reached a routed
-database, so the ECO revision is not signed off at any level.
+database with positive slack, so the ECO revision is not signed off at
+any level.
 
 ## Targets and results
 
@@ -63,11 +64,12 @@ flow. r23 is the from-empty build of the base revision
 | Drain utilization, placed (final) | 58% +- 1 | 58.6% (64.3%) | r23 |
 | Outline | bank <= 17,057, drain <= 7,609, die <= 98,725 um2 | 17,056.3, 7,608.7, 98,724.1 um2 | r23; r22 |
 | Cells, synthesized | planned 194,000 (first estimate 121,000) | 193,983 | r23 |
-| Scan chains | <= 395 flops (bank), <= 400 | bank 29 chains, drain 18, top 146 with the partitions' | `scan-shift` r23 (partitions), r22 (top) |
+| Scan chains | <= 395 flops (bank), <= 400 | every chain within its limit and shifting: bank 29 chains, drain 18, top 146 with the partitions' | `scan-shift` r23 (partitions), r22 (top) |
 | SLVT share | <= 28% of cells | bank 0.1%, drain 2.3%, top 0.3% | r23; r22 |
 | Channels between partitions | <= 12 um | 10.152 um | r22 |
 | ECO merge wait, throughput | <= 17 cycles, >= 900 | 17, 911 on the patched RTL (layout not routed) | ECO bench, f2f2565 |
-| ECO cells added or moved | <= 200 | 34 added, 1 removed, 0 moved before routing (r22 bank) | ECO stage trial |
+| ECO cells added or moved | <= 200 | 34 added, 0 moved, 1 removed (`make eco-check` passes: pins, clock tree, chains of at most 390 flops) | ECO stage on r23's bank, 09c9465 |
+| ECO bank timing, final stage | setup, hold >= 0 | -77.1 ps setup (TNS -5,154.9 ps), -2.1 ps hold (miss: no repair after the ECO route) | ECO stage on r23's bank, 09c9465 |
 
 ## Size
 
@@ -102,16 +104,20 @@ padded or cut.
 ## Open
 
 - The from-empty top (r23): the cause of its setup miss at global route
-  (an INVx1 driving 76.1 fF to `res_data[39]`'s pin), its build, `signoff run`, flat timing with
-  the slew judgement, and the layout and scan checks of the whole block.
+  (an INVx1 driving 76.1 fF to `res_data[39]`'s pin), the rest of its
+  build, `signoff run`, flat timing with the slew judgement, and the layout and scan checks of the whole block.
   The r22 top has no edge buffers, and flat timing's slew judgement fails
   on it (145 pins over 320 ps at SS); the buffers are tried only to global
   route (worst 246.7 ps there).
-- The ECO revision's layout: the stage (`flow/lib/eco_revision.tcl`) was
-  stopped twice by the out-of-memory killer in detailed routing on a
-  shared machine, so there is no routed ECO bank, no ECO sign-off at any
-  level, and no `make handoff` or `doc/integration.rst` yet. The top ECO
-  configuration's coverage and mutants have not run.
+- The ECO revision's layout: the stage (`flow/lib/eco_revision.tcl`) took
+  r23's signed-off bank to an ECO bank with GDS and views (0 routing
+  violations), but its final stage misses setup by 77.1 ps and hold by
+  2.1 ps, and the final SPEF names nets of the new flops that the timer
+  does not find. The stage has no repair after its route. No ECO sign-off
+  has run at any level, and `make handoff` and `doc/integration.rst` are
+  not written. The top ECO configuration's coverage and mutants have not
+  run. The ECO stage repeats procs of the ECO round and fill scripts
+  (found by the duplicate finder, not folded).
 - In r23's last invocation the drain's final stage ran again with an
   unchanged key (its DEF came out identical); the cause was not found.
 - Hold buffers are 1.3 to 2.0 points of utilization, three quarters of
