@@ -58,8 +58,8 @@ flow. r23 is the from-empty build of the base revision
 | Slew at partition pins, flat | <= 320 ps | 503.9 ps at `u_bank3/drain_resume[3]`, 145 pins over at SS (miss, before the edge buffers of e60b02d) | r22 databases, check of e60b02d |
 | Sustained throughput | >= 900 rows per 1,000 cycles | 912 | bench `workload`, r23 |
 | Drain time | <= 560 cycles | 544 | bench `workload`, r23 |
-| Coverage, lines and branches | >= 90% | 100%, 100% at every level | CI at 24e988e |
-| Mutants | bars of each level | pass at every level (bank 90.0%, 85.0%; drain 93.3%, 95.0%) | CI at 24e988e; r23 |
+| Coverage, lines and branches | >= 90% | 100%, 100% at every level | CI at a2df864 |
+| Mutants | bars of each level | pass at every level (bank 90.0%, 85.0%; drain 93.3%, 95.0%) | CI at a2df864; r23 |
 | Bank utilization, placed (final) | 52% +- 1 | 52.3% (58.2%) | r23 |
 | Drain utilization, placed (final) | 58% +- 1 | 58.6% (64.3%) | r23 |
 | Outline | bank <= 17,057, drain <= 7,609, die <= 98,725 um2 | 17,056.3, 7,608.7, 98,724.1 um2 | r23; r22 |
@@ -140,9 +140,9 @@ on each level, the bank's flow through placement with its constraint and
 supply checks, `signoff run --early` on every level, and the floorplan and
 scan target check on the placed bank with its failure on a turned SRAM.
 A run of `.ci/run` on a clean clone with an empty HOME passed on commit
-24e988e (`ci: 10 passed, 0 failed`, 1,613 s) with `CI_JOBS=4` and three
-and two cores for the sign-off runs, beside the r23 flow run; the
-commits after it change only documents and records. On an idle machine
+a2df864 (`ci: 10 passed, 0 failed`, 1,614 s) with `CI_JOBS=4` and three
+and two cores for the sign-off runs, beside the r23 flow run; the commits
+after it change only the README and the r23 record. On an idle machine
 the default of ten jobs is expected to take about 16 minutes, which has
 not been measured.
 
