@@ -69,8 +69,13 @@ file newer than every database).
   identical to the first ones (same SHA-256), and a further ``make`` rebuilt
   nothing.
 
+.. image:: pictures/r23_bank_final.png
+
+The picture shows the bank's final database of this run: the eight SRAMs
+in one row along the north edge and the route strip along the east edge.
+
 3 Verdicts
-==========
+===========
 
 The verdicts of the last invocation are given below, as far as it had
 come when this record was written. Own checks that read every level wait

@@ -125,7 +125,9 @@ padded or cut.
 - From earlier runs: flat timing read the `res_ready` paths 11.6 ps
   tighter than the top's final stage (r22, not examined); the cause of
   r21's 362 bank routing violations was not isolated.
-- `signoff/pending` is empty: no sign-off check fails on a finished level.
+- The three misses above (the r23 top's setup, the slew at partition
+  pins on r22, the ECO bank's timing) stand in `signoff/pending` with
+  their figures; no sign-off check fails on a signed-off level.
 
 ## Use
 
