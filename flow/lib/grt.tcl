@@ -57,10 +57,24 @@ if {!$partitions} {
   repair_timing -hold -hold_margin 6 -skip_buffer_removal
 }
 
-# Cells moved or added by repair are legalized and their nets rerouted.
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $reports/$stage.congestion_repair.rpt {*}$grt_options
+# Cells moved or added by repair are legalized and their nets rerouted. At
+# a level with partitions every net is routed again instead: the
+# incremental route gives the nets that repair touched only what the
+# others left, and at the top it sent the 57 um net from the register of
+# res_data[39] to its port buffer round the drain, about 450 um, behind an
+# INVx1 (-442.3 ps at SS, r23). On the same cells a full route gave that
+# port +193.3 ps and the top -82.0 ps, in 3 min 53 s at 8 threads (r24).
+if {$partitions} {
+  legalize
+  global_route \
+    -congestion_iterations  $grt_iterations \
+    -congestion_report_file $reports/$stage.congestion_repair.rpt \
+    {*}$grt_options
+} else {
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $reports/$stage.congestion_repair.rpt {*}$grt_options
+}
 global_connect
 
 estimate_parasitics -global_routing
