@@ -16,7 +16,7 @@ ECO_TB_SRC     := $(wildcard tb/*.sv)
 
 # The frozen RTL stays as it is. Every patch goes onto a fresh copy without
 # fuzz, and a hunk that does not apply exactly stops the build.
-$(ECO_DIR)/rtl.done: $(ECO_RTL_SRC) $(ECO_PATCHES)
+$(ECO_DIR)/rtl.done: $(ECO_DIR)/keys/rtl.key
 	rm -rf $(ECO_DIR)/rtl $@
 	mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
@@ -26,13 +26,16 @@ $(ECO_DIR)/rtl.done: $(ECO_RTL_SRC) $(ECO_PATCHES)
 	done
 	touch $@
 
+$(ECO_DIR)/keys/rtl.key: $(ECO_RTL_SRC) $(ECO_PATCHES) FORCE
+	@scripts/stage_key.sh $@ $(filter-out FORCE,$^)
+
 # ----------------------------------------------------------------------------
 # Patched testbench
 # ----------------------------------------------------------------------------
 
 # The ECO sign-off configurations read the testbench from this copy, so
 # eco-rtl builds it too.
-$(ECO_DIR)/tb.done: $(ECO_TB_SRC) $(ECO_TB_PATCHES)
+$(ECO_DIR)/tb.done: $(ECO_DIR)/keys/tb.key
 	rm -rf $(ECO_DIR)/tb $@
 	mkdir -p $(ECO_DIR)
 	cp -r tb $(ECO_DIR)/tb
@@ -41,6 +44,9 @@ $(ECO_DIR)/tb.done: $(ECO_TB_SRC) $(ECO_TB_PATCHES)
 	    --reject-file=- < $$patch || exit 1; \
 	done
 	touch $@
+
+$(ECO_DIR)/keys/tb.key: $(ECO_TB_SRC) $(ECO_TB_PATCHES) FORCE
+	@scripts/stage_key.sh $@ $(filter-out FORCE,$^)
 
 eco-tb: $(ECO_DIR)/tb.done
 
@@ -52,11 +58,15 @@ eco-rtl: $(ECO_DIR)/rtl.done $(ECO_DIR)/tb.done
 
 # synth.tcl reads rtl/, flow/ and build/kit/ from its working directory, so
 # it runs inside the ECO folder, with links back to the flow and the kit.
-$(ECO_DIR)/build/accb_bank/1_synth.v: $(ECO_DIR)/rtl.done flow/lib/synth.tcl flow/accb_bank/setup.tcl $(KIT)
+$(ECO_DIR)/build/accb_bank/1_synth.v: $(ECO_DIR)/keys/1_synth.key | $(ECO_DIR)/rtl.done
 	mkdir -p $(@D)/logs $(@D)/reports
 	ln -sfn $(CURDIR)/flow $(ECO_DIR)/flow
 	ln -sfn ../../kit $(ECO_DIR)/build/kit
 	cd $(ECO_DIR) && DESIGN=accb_bank $(YOSYS) -q -l build/accb_bank/logs/1_synth.log -c flow/lib/synth.tcl
+
+# The patched copies are keyed by the sources and patches they come from.
+$(ECO_DIR)/keys/1_synth.key: $(ECO_RTL_SRC) $(ECO_PATCHES) flow/lib/synth.tcl flow/accb_bank/setup.tcl $(KIT) FORCE
+	@STAGE_VARS="threads=$(THREADS_accb_bank)" scripts/stage_key.sh $@ $(filter-out FORCE,$^)
 
 eco-synth: $(ECO_DIR)/build/accb_bank/1_synth.v
 
@@ -69,7 +79,8 @@ eco-synth: $(ECO_DIR)/build/accb_bank/1_synth.v
 # own with the base level's file names.
 ECO_BASE_DIR ?= build/accb_bank
 ECO_BANK     := build/accb_bank_eco
-ECO_THREADS  ?= $(THREADS_accb_bank)
+# The ECO bank runs beside the top's stages, so it takes four threads.
+ECO_THREADS  ?= 4
 ECO_LIBERTY  := $(foreach vt,LVT RVT,$(wildcard build/kit/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib))
 ECO_BASE     := $(addprefix $(ECO_BASE_DIR)/,6_final.odb 6_final_ss.spef 6_final_ff.spef)
 
@@ -96,13 +107,40 @@ $(ECO_BANK)/eco_patch.txt: $(ECO_BANK)/keys/eco_patch.key
 $(ECO_BANK)/keys/eco_patch.key: $(ECO_BASE_DIR)/1_synth.v $(ECO_DIR)/build/accb_bank/1_synth.v flow/lib/eco_patch.py $(KIT) FORCE
 	$(call eco_key)
 
-# Patched, placed, routed and filled database
-$(ECO_BANK)/6_1_fill.odb: $(ECO_BANK)/keys/6_eco_revision.key
-	$(call eco_openroad,eco_revision,6_eco_revision,ECO_BASE=$(ECO_BASE_DIR) ECO_PATCH=$(ECO_BANK)/eco_patch.txt)
+# Patched, placed and routed database
+$(ECO_BANK)/5_2_route.odb: $(ECO_BANK)/keys/5_2_route.key
+	$(call eco_openroad,eco_revision,5_2_route,ECO_BASE=$(ECO_BASE_DIR) ECO_PATCH=$(ECO_BANK)/eco_patch.txt)
 
-$(ECO_BANK)/keys/6_eco_revision.key: $(ECO_BANK)/eco_patch.txt $(ECO_BASE) flow/lib/eco_revision.tcl \
+$(ECO_BANK)/keys/5_2_route.key: $(ECO_BANK)/eco_patch.txt $(ECO_BASE) flow/lib/eco_revision.tcl \
   $(call level_inputs,accb_bank) FORCE
 	$(call eco_key)
+
+# Repair rounds on the extraction, as in the base bank (ECO_ROUNDS_accb_bank)
+# eco_bank_round ROUND DATABASE REPAIRED
+define eco_bank_round
+$(ECO_BANK)/$(2).odb: $(ECO_BANK)/keys/$(2).key
+	$$(call eco_openroad,eco,$(2),ECO_INPUT=$(3) ECO_ROUND=$(1))
+
+$(ECO_BANK)/keys/$(2).key: $(ECO_BANK)/$(3).odb $(ECO_BANK)/$(3).spef flow/lib/eco.tcl \
+  $(call level_inputs,accb_bank) FORCE
+	$$(call eco_key,round=$(1) input=$(3))
+
+$(ECO_BANK)/$(3).spef: $(ECO_BANK)/keys/$(call extract_stage,$(3)).key
+	$$(call eco_openroad,extract,$(call extract_stage,$(3)),EXTRACT_INPUT=$(3))
+
+$(ECO_BANK)/keys/$(call extract_stage,$(3)).key: $(ECO_BANK)/$(3).odb flow/lib/extract.tcl \
+  $(call level_inputs,accb_bank) FORCE
+	$$(call eco_key,input=$(3))
+endef
+$(foreach round,$(shell seq $(ECO_ROUNDS_accb_bank)),$(eval $(call eco_bank_round,$(round),$(word 1,$(ECO_ROUND_$(round))),$(word 2,$(ECO_ROUND_$(round))))))
+
+ECO_BANK_LAST := $(call eco_last,accb_bank)
+
+$(ECO_BANK)/6_1_fill.odb: $(ECO_BANK)/keys/6_1_fill.key
+	$(call eco_openroad,fill,6_1_fill,ECO_LAST=$(ECO_BANK_LAST))
+
+$(ECO_BANK)/keys/6_1_fill.key: $(ECO_BANK)/$(ECO_BANK_LAST).odb flow/lib/fill.tcl $(call level_inputs,accb_bank) FORCE
+	$(call eco_key,last=$(ECO_BANK_LAST))
 
 # Final database, netlist, parasitics and constraints, as at every level
 $(addprefix $(ECO_BANK)/,$(FINAL_FILES)) &: $(ECO_BANK)/keys/6_final.key
@@ -142,6 +180,35 @@ $(foreach corner,ss tt ff,$(eval $(call eco_view_rule,_$(corner).lib,timing_$(co
 
 eco-bank: $(addprefix $(ECO_BANK)/,$(FINAL_FILES) 6_final.gds) $(ECO_VIEWS)
 eco-views: $(ECO_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Top of the ECO revision
+# ----------------------------------------------------------------------------
+
+# The base top's routed database holds the ECO bank as it is, because the
+# ECO keeps the bank's outline, pins and abstract. Only the GDS is streamed
+# again, with the ECO bank's layout, and a changed abstract stops it.
+ECO_TOP := build/accb_top_eco
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/keys/6_final_gds.key
+	mkdir -p $(@D)/logs
+	cmp $(ECO_BANK)/views/accb_bank.lef build/accb_bank/views/accb_bank.lef
+	$(PYTHON) flow/lib/gds.py \
+	  --design      accb_top \
+	  --def         build/accb_top/6_final.def \
+	  --tech        $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef         $(KIT_LEFS) $(ECO_BANK)/views/accb_bank.lef build/accb_drain/views/accb_drain.lef \
+	  --gds         $(KIT_GDS) $(ECO_BANK)/6_final.gds build/accb_drain/6_final.gds \
+	  --allow-empty fakeregfile_128x64 \
+	  --output      $@ 2>&1 | tee $(@D)/logs/6_final_gds.log
+
+$(ECO_TOP)/keys/6_final_gds.key: build/accb_top/6_final.def $(ECO_BANK)/views/accb_bank.lef build/accb_bank/views/accb_bank.lef \
+  build/accb_drain/views/accb_drain.lef $(ECO_BANK)/6_final.gds build/accb_drain/6_final.gds flow/lib/gds.py \
+  $(KIT_LEFS) $(KIT_GDS) FORCE
+	$(call eco_key)
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Own checks of the ECO bank

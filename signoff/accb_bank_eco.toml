@@ -4,6 +4,17 @@ design  = "designs/accb_bank_eco.json"
 
 [files]
 synth = "build/eco/build/accb_bank/1_synth.v"
+odb   = "build/accb_bank_eco/6_final.odb"
+gds   = "build/accb_bank_eco/6_final.gds"
+
+# The ECO starts from the base bank's routed database. New flops join an
+# existing clock leaf and are the only new sinks; the one gate that the
+# patch leaves without a load is removed.
+[frozen]
+start  = "build/accb_bank/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_arbiter.merge_*", "_35400_"]
+reason = "the forced merge grant adds five flops in the arbiter (u_arbiter.merge_forced and the four-bit loss count) on the arbiter's clock leaf, and removes _35400_, whose output the patch rewires"
 
 [[mode]]
 name = "func"
@@ -53,6 +64,12 @@ max    = 17
 [[goal]]
 figure = "bench_rows_per_kcycle"
 min    = 900
+
+# Cells that the ECO adds or moves against the base bank
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_moved"
+max    = 200
 
 # =============================================================================
 # Coverage exclusions

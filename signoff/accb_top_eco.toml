@@ -3,13 +3,19 @@ include = "signoff/accb_top.limits.toml"
 design  = "designs/accb_top_eco.json"
 
 [vars]
-bank_views  = "build/accb_bank/views"
+bank_views  = "build/accb_bank_eco/views"
 drain_views = "build/accb_drain/views"
 
+# The base top's layout with the ECO bank's views and GDS
 [files]
 synth = "build/accb_top/1_synth.v"
 odb   = "build/accb_top/6_final.odb"
-gds   = "build/accb_top/6_final.gds"
+gds   = "build/accb_top_eco/6_final.gds"
+
+[frozen]
+start  = "build/accb_top/6_final.odb"
+keep   = ["netlist", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO changes only the bank's inside, whose abstract stays the same, so the top's layout is the base revision's"
 
 [[mode]]
 name = "func"
@@ -23,7 +29,7 @@ sdc  = ["constraints/accb_top.shift.sdc"]
 [[macro]]
 name = "accb_bank"
 lef  = "$bank_views/accb_bank.lef"
-gds  = "build/accb_bank/6_final.gds"
+gds  = "build/accb_bank_eco/6_final.gds"
 lib  = { slow = "$bank_views/accb_bank_ss.lib", typical = "$bank_views/accb_bank_tt.lib", fast = "$bank_views/accb_bank_ff.lib" }
 
 [[macro]]

@@ -155,7 +155,11 @@ foreach line $patch_lines {
       if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
         error "flop $name has master $master, which has no scan twin"
       }
-      set inst [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$vt] $name]
+      # The base database keeps a register's brackets escaped, as its
+      # netlist and extraction spell them. A new flop named with bare
+      # brackets was written to the extraction under a name that the timer
+      # then did not find (r23).
+      set inst [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
       dict for {pin source} $pins {
         if {$pin eq "CLK"} {
           [$inst findITerm CLK] connect $clock_leaf
@@ -519,16 +523,8 @@ close $handle
 puts "route: $violations violations left"
 
 # ----------------------------------------------------------------------------
-# Fill and counts
+# Counts
 # ----------------------------------------------------------------------------
-
-set fillers {}
-foreach vt {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
 
 # Cells against the start, fillers aside
 set added 0
@@ -555,4 +551,6 @@ puts $file "removed [llength $removed] [join $removed { }]"
 close $file
 puts "eco: $added cells added, [llength $moved] moved, [llength $removed] removed"
 
-write_db $build/6_1_fill.odb
+# The routed patch goes through the level's own repair rounds, fill and
+# final stage.
+save_stage
