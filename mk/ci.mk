@@ -5,7 +5,7 @@
 CI_DIR       := build/ci
 CI_STEPS_DIR := $(CI_DIR)/steps
 
-.PHONY: ci ci-model ci-bench-top ci-bench-bank ci-bench-drain ci-bench-partitions
+.PHONY: ci ci-model ci-bench-top ci-bench-bank ci-bench-drain ci-bench-bank-eco ci-bench-partitions
 .PHONY: ci-early ci-early-bank ci-early-drain ci-early-top ci-targets ci-targets-fault
 
 # ----------------------------------------------------------------------------
@@ -20,13 +20,14 @@ CI_STEPS_DIR := $(CI_DIR)/steps
 # since its mutants run the whole design, and it gets the most cores.
 # A machine that is running a flow beside CI can set fewer (CI_JOBS=3,
 # CI_CORES_accb_top=3 and so on), since each bench build takes up to 5 GB.
-CI_CORES_accb_top   ?= 6
-CI_CORES_accb_bank  ?= 4
-CI_CORES_accb_drain ?= 4
-CI_CORES_EARLY      ?= 2
-CI_CHECK_THREADS    ?= 2
-CI_JOBS             ?= 10
-CI_NICE             := nice -n 10
+CI_CORES_accb_top      ?= 6
+CI_CORES_accb_bank     ?= 4
+CI_CORES_accb_drain    ?= 4
+CI_CORES_accb_bank_eco ?= 4
+CI_CORES_EARLY         ?= 2
+CI_CHECK_THREADS       ?= 2
+CI_JOBS                ?= 10
+CI_NICE                := nice -n 10
 
 CI_OPENROAD := openroad -threads $(CI_CHECK_THREADS) -no_init -no_splash -exit
 
@@ -56,6 +57,10 @@ ci-bench-drain:
 	$(call ci_signoff,accb_drain)
 
 ci-bench-partitions: ci-bench-bank ci-bench-drain
+
+# The ECO revision's bank, on the patched copies of the RTL and bench
+ci-bench-bank-eco: eco-rtl
+	$(call ci_signoff,accb_bank_eco)
 
 # ----------------------------------------------------------------------------
 # Constraints of every level, before routing
@@ -93,7 +98,7 @@ ci-targets-fault: build/accb_bank/3_place.odb scripts/check_targets.tcl tests/fa
 # All of it, side by side
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-model ci-bench-top ci-bench-bank ci-bench-drain ci-place \
+CI_STEPS := ci-model ci-bench-top ci-bench-bank ci-bench-drain ci-bench-bank-eco ci-place \
   ci-early-bank ci-early-drain ci-early-top ci-targets ci-targets-fault
 
 # Steps on the bank's placement wait for ci-place, so that a single make

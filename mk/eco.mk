@@ -244,3 +244,43 @@ eco-check-fault-$(1): $(ECO_BANK)/6_final.odb
 	  grep -q "^FAIL.*$$$$message" $(ECO_CHECK_DIR)/$(1).log || { echo "no FAIL line with $$$$message"; exit 1; }; done
 endef
 $(foreach fault,$(ECO_FAULTS),$(eval $(call eco_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault))))))
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO revision, as for the base
+# ----------------------------------------------------------------------------
+
+# The base's rules run again with the ECO bank's netlist, parasitics and
+# database in place of the base bank's, each into a folder of its own.
+ECO_CHECKS_DIR  := build/eco_checks
+ECO_CHECK_SWAPS := BANK_NETLIST=$(ECO_BANK)/6_final.v SIM_CHECKS_DIR=$(ECO_CHECKS_DIR)/sim \
+  FLAT_NETLIST_accb_bank=$(ECO_BANK)/6_final.v FLAT_SPEF_accb_bank=$(ECO_BANK)/6_final_%.spef \
+  LAYOUT_DIR=$(ECO_CHECKS_DIR)/layout LAYOUT_ODB_accb_bank=$(ECO_BANK)/6_final.odb
+
+.PHONY: eco-own-checks eco-fourstate
+
+eco-own-checks: $(addprefix $(ECO_BANK)/,$(FINAL_FILES)) $(FINAL_OF_ALL) eco-fourstate
+	$(MAKE) $(ECO_CHECK_SWAPS) scan-shift-accb_bank scan-shift-accb_top flat-timing check-layout-accb_bank
+
+eco-fourstate: $(ECO_DIR)/rtl.done tb/fourstate_tb.sv $(SRAM_MODEL) $(KIT)
+	$(call fourstate,$(ECO_CHECKS_DIR)/fourstate,$(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL))))
+	grep -q '^FOURSTATE PASS' $(ECO_CHECKS_DIR)/fourstate/sim.log
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO revision
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-eco signoff-accb_bank_eco signoff-accb_top_eco
+
+signoff-accb_bank_eco: $(addprefix $(ECO_BANK)/,$(FINAL_FILES) 6_final.gds) $(ECO_DIR)/build/accb_bank/1_synth.v \
+  $(ECO_DIR)/rtl.done $(ECO_DIR)/tb.done
+	$(SIGNOFF) run signoff/accb_bank_eco.toml -j $(SIGNOFF_JOBS_accb_bank)
+
+# The ECO top's check of its levels needs the ECO bank's and the drain's own
+# passing runs.
+signoff-accb_top_eco: signoff-accb_bank_eco signoff-accb_drain $(ECO_TOP)/6_final.gds $(ECO_VIEWS) \
+  build/accb_top/6_final.odb
+	$(SIGNOFF) run signoff/accb_top_eco.toml -j $(SIGNOFF_JOBS_accb_top)
+
+signoff-eco: signoff-accb_bank_eco signoff-accb_top_eco eco-check eco-own-checks
+
+signoff: signoff-eco

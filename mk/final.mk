@@ -107,7 +107,8 @@ $(foreach level,$(LEVELS),signoff-$(level)):
 OWN_CHECKS := flat-timing scan-shift fourstate check-layout
 
 FINAL_OF_ALL := $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(FINAL_FILES)))
-flat-timing scan-shift $(foreach level,$(LEVELS),check-layout-$(level)): $(FINAL_OF_ALL)
+flat-timing scan-shift: $(FINAL_OF_ALL)
+$(foreach level,$(LEVELS),$(eval check-layout-$(level): $(addprefix build/$(level)/,$(FINAL_FILES))))
 
 signoff: $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS)
 

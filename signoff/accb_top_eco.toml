@@ -27,10 +27,11 @@ sdc  = ["constraints/accb_top.shift.sdc"]
 
 # Hardened partitions
 [[macro]]
-name = "accb_bank"
-lef  = "$bank_views/accb_bank.lef"
-gds  = "build/accb_bank_eco/6_final.gds"
-lib  = { slow = "$bank_views/accb_bank_ss.lib", typical = "$bank_views/accb_bank_tt.lib", fast = "$bank_views/accb_bank_ff.lib" }
+name   = "accb_bank"
+lef    = "$bank_views/accb_bank.lef"
+gds    = "build/accb_bank_eco/6_final.gds"
+report = "build/signoff/accb_bank_eco/report.json"
+lib    = { slow = "$bank_views/accb_bank_ss.lib", typical = "$bank_views/accb_bank_tt.lib", fast = "$bank_views/accb_bank_ff.lib" }
 
 [[macro]]
 name = "accb_drain"
