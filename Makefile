@@ -220,3 +220,4 @@ include mk/layout_checks.mk
 include model/model.mk
 include mk/ci.mk
 include mk/eco.mk
+include mk/handoff.mk
