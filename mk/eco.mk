@@ -143,8 +143,10 @@ $(ECO_BANK)/keys/6_1_fill.key: $(ECO_BANK)/$(ECO_BANK_LAST).odb flow/lib/fill.tc
 	$(call eco_key,last=$(ECO_BANK_LAST))
 
 # Final database, netlist, parasitics and constraints, as at every level
-$(addprefix $(ECO_BANK)/,$(FINAL_FILES)) &: $(ECO_BANK)/keys/6_final.key
+$(ECO_BANK)/6_final.odb: $(ECO_BANK)/keys/6_final.key
 	$(call eco_openroad,final,6_final)
+
+$(foreach file,$(final_extra),$(eval $(call final_file,$(ECO_BANK),$(file))))
 
 $(ECO_BANK)/keys/6_final.key: $(ECO_BANK)/6_1_fill.odb flow/lib/final.tcl $(call level_inputs,accb_bank) FORCE
 	$(call eco_key)

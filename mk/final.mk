@@ -15,8 +15,19 @@ build/%/keys/6_1_fill.key: build/%/$$(call eco_last,$$*).odb flow/lib/fill.tcl $
 
 FINAL_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_ss.spef 6_final_ff.spef
 
-$(addprefix build/%/,$(FINAL_FILES)): build/%/keys/6_final.key
+build/%/6_final.odb: build/%/keys/6_final.key
 	$(call run_openroad,$*,final,6_final)
+
+# The final stage writes its other files with its database, so each of them
+# stands on the database alone. As targets of one pattern rule with the
+# database, they made make run the stage again on an unchanged key (r23,
+# r24), whose extraction then carried a new date.
+final_extra = $(filter-out 6_final.odb,$(FINAL_FILES))
+define final_file
+$(1)/$(2): $(1)/6_final.odb
+	@test -f $$@ || { echo "$$@ is missing: remove $$< to redo the final stage"; exit 1; }
+endef
+$(foreach file,$(final_extra),$(eval $(call final_file,build/%,$(file))))
 
 build/%/keys/6_final.key: build/%/6_1_fill.odb flow/lib/final.tcl $$(call level_inputs,$$*) FORCE
 	$(call stage_key,$*)
