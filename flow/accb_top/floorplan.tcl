@@ -278,6 +278,8 @@ proc place_block_pins {} {
   lassign $gap low high
   place_pins_along {res_ready} east $pin_layer_hor [expr {$low + 0.3}] [expr {$high - 0.3}]
 
+  place_result_registers
+
   # Exponents above the vertical channel, west of the keep-out
   set west [expr {[east_column] - $vertical_channel}]
   set names [concat exp_valid [port_names exp_index*] [port_names exp_value*] exp_ready]
@@ -287,6 +289,48 @@ proc place_block_pins {} {
   set names [concat core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode \
     [port_names ring_in*] [port_names ring_out*] [port_names scan_in*] [port_names scan_out*]]
   place_pins_along $names south $pin_layer_ver [expr {$west + 0.5}] [expr {$die_width - 0.5}]
+}
+
+# Each result register is fixed in the strip east of the drain, in the row
+# of its pin, before global placement. Placed freely, 104 of the 128 stood
+# more than 10 um from their pins, most of them pulled south towards the
+# store's read pointer, and the column's vertical wires then filled the
+# 2.9 um strip: global routing sent the res_ready tree and a port net round
+# the drain (r23, r24).
+proc place_result_registers {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set site  [[lindex [$block getRows] 0] getSite]
+  set pitch [$site getWidth]
+  set endcap [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
+  set drain_east [expr {[[[$block findInst u_drain] getBBox] xMax] + round($macro_halo * $scale)}]
+  set x [expr {(($drain_east + $pitch - 1) / $pitch) * $pitch + $endcap}]
+  set placed 0
+  foreach name [port_names res_data*] {
+    set flop [$block findInst [string map {[ \\[ ] \\]} $name]\$_DFF_P_]
+    if {$flop eq "NULL"} {
+      error "no register drives $name"
+    }
+    set box [[$block findBTerm $name] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row ""
+    foreach candidate [$block getRows] {
+      set row_box [$candidate getBBox]
+      if {[$row_box yMin] <= $y && $y < [$row_box yMax] && [$row_box xMax] > $x} {
+        set row $candidate
+        break
+      }
+    }
+    if {$row eq ""} {
+      error "no row east of the drain at the height of $name"
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [[$row getBBox] yMin]
+    $flop setPlacementStatus FIRM
+    incr placed
+  }
+  puts "result registers: $placed fixed beside their pins"
 }
 
 # ----------------------------------------------------------------------------
