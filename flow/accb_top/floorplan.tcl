@@ -278,8 +278,6 @@ proc place_block_pins {} {
   lassign $gap low high
   place_pins_along {res_ready} east $pin_layer_hor [expr {$low + 0.3}] [expr {$high - 0.3}]
 
-  place_result_registers
-
   # Exponents above the vertical channel, west of the keep-out
   set west [expr {[east_column] - $vertical_channel}]
   set names [concat exp_valid [port_names exp_index*] [port_names exp_value*] exp_ready]
@@ -289,6 +287,14 @@ proc place_block_pins {} {
   set names [concat core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode \
     [port_names ring_in*] [port_names ring_out*] [port_names scan_in*] [port_names scan_out*]]
   place_pins_along $names south $pin_layer_ver [expr {$west + 0.5}] [expr {$die_width - 0.5}]
+}
+
+# Cells fixed by hand, placed by the power grid stage once the rows have
+# their end caps. Fixed before tapcell, a result register in the row at the
+# drain's north end kept that row whole under the drain, and its end cap
+# overlapped the drain (r24).
+proc place_block_cells {} {
+  place_result_registers
 }
 
 # Each result register is fixed in the strip east of the drain, in the row

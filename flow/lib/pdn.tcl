@@ -41,10 +41,14 @@ if {[llength $macro_masters]} {
   add_pdn_connect -grid sram -layers {M5 M6}
 }
 
-# The top adds its partitions and its own upper straps.
+# The top adds its partitions and its own upper straps, and the cells that
+# its floorplan fixes by hand.
 source flow/$design/floorplan.tcl
 if {[llength [info procs add_block_grid]]} {
   add_block_grid
+}
+if {[llength [info procs place_block_cells]]} {
+  place_block_cells
 }
 
 pdngen
