@@ -293,6 +293,40 @@ foreach inst $added_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# Each new flop joins the free-running leaf whose buffer stands nearest to
+# it. On the arbiter's own leaf the new flops stood 60 to 100 um east of
+# its buffer, four of them had 66 ps of clock slew at typical against 60,
+# and the repair round sized that leaf buffer up, which changed the frozen
+# tree (r24).
+regsub {^clknet_leaf_\d+_} [$clock_leaf getName] {} leaf_suffix
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_*_$leaf_suffix [$net getName]]} { lappend leaf_nets $net }
+}
+foreach flop $added_flops {
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach net $leaf_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$clock_leaf getName]'s tree found"
+  }
+  lassign $best distance net
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $net
+  puts [format "clock: %s on %s, %.1f um from its buffer" [$flop getName] [$net getName] [expr {$distance / double($scale)}]]
+}
+
+# ----------------------------------------------------------------------------
 # Scan chain
 # ----------------------------------------------------------------------------
 
