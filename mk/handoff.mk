@@ -48,7 +48,8 @@ HANDOFF_FILES_eco := \
   $(call view_files,accb_bank,build/accb_bank_eco) \
   $(HANDOFF_DRAIN) \
   script/accb_bank_merge_grant.patch=eco/accb_bank_merge_grant.patch \
-  script/eco_revision.tcl=flow/lib/eco_revision.tcl
+  script/eco_revision.tcl=flow/lib/eco_revision.tcl \
+  script/eco_patch.py=flow/lib/eco_patch.py
 
 handoff_name   = $(word 1,$(subst =, ,$(1)))
 handoff_source = $(word 2,$(subst =, ,$(1)))
@@ -120,7 +121,7 @@ accb_drain (u_drain). The integration notes are doc/integration.rst of the
 repository.
 
 $(HANDOFF_FOLDERS)
-script/   the ECO's RTL patch and layout script
+script/   the ECO's RTL patch, its patch finder and layout script
 $(HANDOFF_NOTES)
 
 The accb_bank files are the ECO bank's. accb_drain is the base revision's
