@@ -12,10 +12,10 @@ synth = "build/accb_top/1_synth.v"
 odb   = "build/accb_top/6_final.odb"
 gds   = "build/accb_top_eco/6_final.gds"
 
-[frozen]
-start  = "build/accb_top/6_final.odb"
-keep   = ["netlist", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the ECO changes only the bank's inside, whose abstract stays the same, so the top's layout is the base revision's"
+# The ECO top's database is the base top's file itself, which the sign-off
+# command does not take as a [frozen] start. What could differ is the bank
+# inside it, and make eco-top stops when the ECO bank's abstract differs
+# from the base bank's.
 
 [[mode]]
 name = "func"
