@@ -263,6 +263,17 @@ to that gate found no room among the column's wires, global routing
 sent it round the drain, and the result registers missed setup by up to
 55 ps on the route's extraction (run r22a). Back at the foot, with the
 ECO stage of r22, they keep +12.1 ps at SS in the final stage (run r22).
+
+The result registers themselves are fixed by the power grid stage, each in
+the strip row of its pin, 0.108 um east of the row's end cap, before global
+placement. The strip between the drain and the east edge holds 453 um2 of
+rows, and the result buffer's 768 registers alone take 280 um2 of it, so a
+free placement pulled the result registers south towards the store's read
+pointer: 104 of the 128 stood more than 10 um from their pins (run r23). The
+column's wires then filled the strip, and global routing sent a port net and
+the ``res_ready`` tree round the drain (run r24). With the registers fixed,
+the top's global route reads -28.9 ps of setup with no result path among its
+misses, against -77.7 ps free (run r25).
 The keep-out's west edge also closes the last M3 track beside it: a via
 from M2 to M3 there reaches 0.013 um from the keep-out's M2 obstruction,
 which the router left in its final route (r22a) and in its ECO routes

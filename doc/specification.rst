@@ -973,6 +973,15 @@ those of the base revision's. Added and moved instances count against
 the limit, and removed and resized ones are listed. Macros and pins must
 match exactly.
 
+The layout stage starts from the base bank's signed-off database. It takes
+the changed registers' fan-in cones from the patched synthesis, places the
+new cells at the centre of the pins that they connect, hangs each new flop
+on the free-running clock leaf whose buffer stands nearest to it, adds the
+new flops to the nearest scan chain and routes the changed nets. The bank's
+own two repair rounds on the extraction, its fill and its final stage then
+follow as for the base revision. The clock tree's buffers, the macros and
+the pins are left as they are.
+
 10 RTL freeze
 =============
 
