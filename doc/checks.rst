@@ -150,9 +150,8 @@ Target                  Lines
 * The simulations have no delays, so hold on the shift paths rests on the
   ``shift`` mode timing of the sign-off command.
 * Capture through the functional logic and fault coverage are not simulated.
-* The scan figures rest on pre-route netlists. The check must be run again on
-  every ``6_final.v``, and it fails if a netlist carries supply pins or cells
-  without a Liberty function that have pins.
+* The figures above rest on pre-route netlists. The runs on the final
+  netlists are in section 3.
 * The four-state run covers both resets together from an unknown start.
   Each reset alone, in mid-traffic, is left to the main testbench, and
   internal registers and ``scan_out`` are not checked for unknowns.
@@ -459,9 +458,8 @@ Target                               Lines
 2.7 Not checked
 ---------------
 
-* Nothing has run on a final database yet. The placed databases carry no
-  signal wires, so on real data the keep-out check saw only cells, supply
-  shapes and pins, and its signal wire part ran only on the fault copy.
+* The figures above rest on placed databases, which carry no signal wires.
+  The runs on the final databases are in section 3.
 * The skew check has not run on a built tree. Its fault run used netlists
   without a tree and with clocks propagated, on which the good design fails
   too (mean arrival about 30 ns), so that run shows the check failing but
@@ -473,3 +471,34 @@ Target                               Lines
   estimates, not on extracted files. The sign-off command's own SPEF uses
   ``|`` as divider where names hold a slash, and has not been read here.
 * Coupling capacitance is not read, and clock slew is not measured.
+
+3 Results on the final databases
+================================
+
+The own checks ran on the final databases of r23 (bank and drain) and r25
+(top, and the ECO bank in place of the base bank), with 4 threads. Their
+results are given below.
+
+=========================  ===================================  ===================================
+Check                      Base revision                        ECO revision
+=========================  ===================================  ===================================
+``scan-shift``             pass: bank 29 chains (r23), drain    pass: ECO bank 29 chains, top 146
+                           18 (r23), top 146 (r25)              (r25)
+``fourstate``              pass (r23)                           pass on the patched RTL (r25)
+``check-layout``           pass at every level; top SLVT 2.4%,  pass on the ECO bank (r25)
+                           aspect 1.600, keep-out 10.0%,
+                           widest channel 10.152 um (r25)
+``flat-timing``, func SS   fail: setup -7.7 ps at               fail: setup -7.8 ps, same path
+                           ``u_input.g_lane[3].u_lane.          (r25)
+                           enq_sum[198]`` (r25)
+``flat-timing``, func FF   pass: hold +3.9 ps (r25)             pass: hold +3.9 ps (r25)
+``flat-timing``, shift     pass at SS and FF (r25)              pass at SS and FF (r25)
+Slew at partition pins     293.5 ps at ``u_bank3/drain_start``  293.5 ps, 0 pins over (r25)
+                           (SS), 0 pins over 320 ps (r25)
+``eco-check``              n/a                                  pass: 51 added, 0 moved, 4
+                                                                resized, 1 removed (r25)
+=========================  ===================================  ===================================
+
+``make eco-check-fault`` failed the ECO check on each of its six broken
+copies with the expected message (r25).
+

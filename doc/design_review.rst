@@ -87,17 +87,17 @@ The findings are listed in the table below.
      - Hold across partition edges has no margin
      - minor
      - 20 ps minimum-delay budget at each boundary (spec 8)
-     - flat hold at FF: +3.4 ps (r22); open for the from-empty top of r23
+     - flat hold at FF: +3.9 ps (r25)
    * - 13
      - ECO forced cycle needs an internal stall
      - minor
      - S1 hold and skid entry in the base revision (spec 2.5, 9)
-     - ECO bench ``hazard``, ``folds`` (pass on the patched RTL; the ECO revision's sign-off is open)
+     - ECO bench ``hazard``, ``folds`` (pass in the ECO bank's sign-off run, r25)
    * - 14
      - Scan stitching splits a synchronizer or leaves no room for the ECO
      - minor
      - Stages adjacent, no chain ends on a first stage, bank chains at most 395 flops
-     - scan target check (``ci-targets``, CI at 24e988e); scan shift through every chain of the bank (29) and the drain (18), r23, and of the top (146), r22
+     - scan target check (``ci-targets``, CI at 24e988e); scan shift through every chain of the bank (29) and the drain (18), r23, and of the top (146), r25
    * - 15
      - ``DRAIN_LANES`` other than 2 breaks a budget
      - minor
@@ -112,12 +112,12 @@ The findings are listed in the table below.
      - Fold injections have no place in arbitration, so the ECO's 17-cycle limit fails
      - serious
      - Injections rank below array updates and count as merge requests; the next fold read waits for the previous injection outside the fold stall (spec 2.3)
-     - ``folds``; ECO bench ``folds`` and ``workload`` (pass on the patched RTL; the ECO revision's sign-off is open)
+     - ``folds``; ECO bench ``folds`` and ``workload`` (pass in the ECO bank's sign-off run, r25)
    * - 18
      - The ECO relies on a stall the base never exercises
      - serious
      - S1 hold is a stated ECO provision in the base RTL; the ECO patch runs the full bench before the base freezes (spec 2.5, 9)
-     - ECO bench ``hazard`` with forced grants between updates to one accumulator at distances 1 to 3 (passes on the patched RTL; the ECO revision's sign-off is open)
+     - ECO bench ``hazard`` with forced grants between updates to one accumulator at distances 1 to 3 (passes in the ECO bank's sign-off run, r25)
    * - 19
      - Core reset during a ring access leaves the requester without a response
      - serious
@@ -163,17 +163,17 @@ found. The minor ones are listed below.
      - The sustained workload on the patched RTL prints no merge wait, so the 17-cycle bound rests on an assertion that never fires
      - minor
      - The wait is defined once (spec 9.5), and the ECO revision's workload run prints it as ``FIGURE fold_wait_max``, held to at most 17
-     - ECO bench ``workload``: ``fold_wait_max`` 17 (passes on the patched RTL; the ECO revision's sign-off is open)
+     - ECO bench ``workload``: ``fold_wait_max`` 17, held by the ECO configurations' goal (r25)
    * - 25
      - The ECO's cell count is taken from synthesizing the arbiter alone, which does not measure cells added or moved in the layout
      - minor
      - The limit is judged on the layout, against the base revision's final bank database, with removed and resized cells listed (spec 9.6)
-     - ECO layout check (open)
+     - ``make eco-check`` on the ECO bank: 51 added, 0 moved, 4 resized, 1 removed (r25); the ECO sign-off configuration's goal ``eco_cells_changed`` and its [frozen] table
    * - 26
      - The ECO configuration's coverage exclusions hide the first-stage hold, which forced cycles reach in 174 cycles of the bench, and give a false reason (the forced grant filling the skid entry)
      - minor
      - The ECO configuration covers the hold branch; the skid-entry exclusions stay, because ``in_ready`` is low in every cycle in which S1 holds outside a drain read (spec 9.3)
-     - ECO coverage run: 100% of lines and branches with the corrected exclusions (the ECO revision's sign-off is open)
+     - ECO coverage: 100% of lines and branches with the corrected exclusions, in the ECO bank's sign-off run (r25)
 
 2 Open items
 ============

@@ -20,7 +20,8 @@ is built in ASAP7 for 1.125 GHz at SS, 0.63 V, 100 C.
 Figures below name the run that measured them, as in the run records.
 Limits and design values are those of the specification and the
 floorplan derivation. The base revision's partitions were last built and
-signed off in r23, and its top in r22 (section 12).
+signed off in r23, and its top built in r25, where its sign-off missed
+one hold endpoint (section 12).
 
 2 Outline and keep-out
 ======================
@@ -38,8 +39,8 @@ Item                  Value                             Source
 ====================  ================================  ===============================
 Width                 248.4 um                          specification, section 10
 Height                397.44 um                         specification, section 10
-Area                  98,724.1 um2 (limit 98,725)       r22
-Height over width     1.600                             r22
+Area                  98,724.1 um2 (limit 98,725)       r25
+Height over width     1.600                             r25
 Routing layers        M1 to M7                          specification, section 6
 Supply pins           VDD and VSS, M7 straps            floorplan derivation, section 6
 ====================  ================================  ===============================
@@ -53,13 +54,13 @@ Chip wiring over the block must therefore stay above M7.
 
 The north-east corner of every copy is reserved for the die's thermal and
 process monitor. It spans the whole east column from the north edge down,
-49.356 x 200.025 um (10.0% of the outline, r22), from x = 199.044 um to
+49.356 x 200.025 um (10.0% of the outline, r25), from x = 199.044 um to
 the east edge and from y = 197.415 um to the north edge. It is a hard
 placement blockage and a routing obstruction on each layer from M1 to M7,
 and the block's M7 supply straps stop at its edge (floorplan derivation,
 section 4.1). A minimum-width M3 obstruction also closes the last M3
 track along its west edge. The layout check found no cell, wire, via,
-supply shape or pin of the block inside it (r22).
+supply shape or pin of the block inside it (r25).
 
 The keep-out touches the north and east edges of the outline, so the
 monitor can be reached from outside the block without crossing any of the
@@ -123,13 +124,13 @@ Level       Limit     Measured    Run
 ==========  ========  ==========  ==========
 Bank        1.0%      0.93%       r23
 Drain       1.0%      0.31%       r23
-Top         2.0%      0.71%       r22
+Top         2.0%      0.70%       r25
 ==========  ========  ==========  ==========
 
 The sign-off command's power figures on the bench workload are 88.6 mW
-for a bank (r21), 3.56 mW for the drain (r16) and 370.6 mW for the top
-(r22). The records do not state whether the top's figure includes its
-partitions. Each SRAM is taken at 1.5 mW, so the bank's power and drop
+for a bank (r21), 3.56 mW for the drain (r16) and 371.4 mW for the top
+(r25), of which 357.8 mW is the partitions' (the sign-off's macro power
+figure). Each SRAM is taken at 1.5 mW, so the bank's power and drop
 are estimates (section 9).
 
 5 Clocks
@@ -156,9 +157,9 @@ section 5). The chip's side of each port path is therefore counted from
 that arrival, which is the arrival at ``core_clk``'s pin plus the block's
 insertion delay. The final SDC writes that reference as a
 ``-reference_pin`` on one register's clock pin. The insertion delay of
-the r22 top is not given in the run records, so it must be read at that
-pin from the top's database and parasitics before the chip's clock tree
-is balanced.
+the r25 top is 537.9 ps at SS, 426.6 ps at TT and 362.6 ps at FF (the
+sign-off's mean clock arrival of ``core_clk``), and it must be read again
+from any later database before the chip's clock tree is balanced.
 
 The chip's share of each port path is given below (floorplan derivation,
 section 5). Every minimum is 0 ps.
@@ -181,8 +182,8 @@ The block's own figures at its clock pins are given below.
 ===========================================  ============  ==========  =====
 Figure                                       Limit         Measured    Run
 ===========================================  ============  ==========  =====
-Port register skew, ``core_clk``             44.4 ps       23.8 ps     r22
-Register clock-pin slew, typical corner      60 ps         26.9 ps     r22
+Port register skew, ``core_clk``             44.4 ps       27.1 ps     r25
+Register clock-pin slew, typical corner      60 ps         52.1 ps     r25
 ===========================================  ============  ==========  =====
 
 6 Resets and modes
@@ -291,9 +292,10 @@ Chains        Clock               Contents                                  Flop
 
 A chain holds at most 400 flops, and at most 395 in a bank, which leaves
 room for the ECO revision's flops (specification, section 5.4). The ECO
-bank's longest chain is 390 flops (r23). The scan shift simulation passes
-through every chain of the bank and the drain (r23) and through all 146
-chains of the top with its partitions (r22).
+bank's longest chain is 390 flops (r25). The scan shift simulation passes
+through every chain of the bank and the drain (r23), of the ECO bank
+(r25) and through all 146 chains of the top with its partitions, in both
+revisions (r25).
 
 Every scan flop shifts through its inverting ``QN`` output, so a chain of
 odd length returns its pattern inverted. In the shift mode the scan ports
@@ -331,15 +333,15 @@ Figure                                   Value                  Run
 =======================================  =====================  =====
 Bank setup, worst (func, SS)             +6.0 ps                r23
 Bank hold, worst (FF)                    +0.7 ps                r23
-Flat setup across the levels (SS)        +0.5 ps                r22
-Flat hold across the levels (FF)         +3.4 ps                r22
+Flat setup across the levels (SS)        -7.7 ps                r25
+Flat hold across the levels (FF)         +3.9 ps                r25
 Bank static drop                         0.93%                  r23
 Bank power                               88.6 mW                r21
 =======================================  =====================  =====
 
 The drain has no SRAM, so its setup of +6.7 ps and hold of +3.9 ps (r23)
-are not estimates. The top's own sign-off figures, setup +14.0 ps and
-hold +3.4 ps (r22), rest on the partitions' models. Every partition port
+are not estimates. The top's own sign-off figures, setup +3.2 ps and
+hold -1.6 ps (r25), rest on the partitions' models. Every partition port
 is registered at the partition edge, so no arc of those models passes
 through an SRAM.
 
@@ -352,7 +354,8 @@ cycle, and that bank's ``in_ready`` is low in that cycle (specification,
 section 9). The revision changes only the inside of ``accb_bank``. The
 outline, pins, abstract and every port of ``accb_top`` are the same, so a
 chip can take either revision without a floorplan change. The ECO check
-found 535 bank pins and none changed, 34 cells added and 1 removed (r23).
+found 535 bank pins and none changed, 51 cells added, 4 resized and 1
+removed (r25).
 
 At the block's ports the ECO revision differs only in ``arr_ready``, which
 is low for at most one cycle per forced grant (interface reference,
@@ -361,11 +364,11 @@ section 6). The figures of the sustained workload are given below.
 ==========================  ==============  ==================
 Figure                      Base revision   ECO revision
 ==========================  ==============  ==================
-Rows per 1,000 cycles       912 (r23)       911 (ECO bench at
-                                            f2f2565)
+Rows per 1,000 cycles       912 (r25)       911 (ECO bench, r25)
+
 Drain cycles                544 (r23)       544 (cycle model)
-Longest merge wait          33 (cycle       17 (ECO bench at
-                            model)          f2f2565)
+Longest merge wait          33 (cycle       17 (ECO bench, r25)
+                            model)
 Forced grants, two tiles    0               18 (ECO bench at
                                             f2f2565)
 ==========================  ==============  ==================
@@ -438,8 +441,8 @@ GDS are empty and must be filled from the SRAM's own layout at the chip.
 
 The target fails on a missing or empty source, and on a file in the
 folder that is not on its list. ``make clean-handoff`` removes both
-folders. The collection has been run only on stand-in files in a scratch
-copy of the repository, not on a build folder with final databases.
+folders. On the r25 build folder it collected both revisions, 942 MB
+each, and both manifests check.
 
 No abstract and no timing model of ``accb_top`` itself is written. The
 chip must write them from the top's database, as the flow writes the
@@ -448,34 +451,23 @@ partitions' views, and that has not been done or checked.
 12 Known limitations
 ====================
 
-The base revision was signed off at every level in r22, on databases
-kept across script changes, and its from-empty build has not yet reached
-the top's sign-off (r23). The ECO revision is not signed off at any
-level. The open items that concern integration are given below.
+The bank and the drain are signed off (r23). The top is built and routed
+with 0 violations and 0 DRC markers, but its sign-off fails on one hold
+endpoint, and the project's flat timing on one setup path (r25). The ECO
+revision's state is given in the README's table of targets. The open
+items that concern integration are given below.
 
 =========================================  ====================================================
 Limitation                                 Figure
 =========================================  ====================================================
-Top of the from-empty build not signed     setup -442.3 ps at global route, against -53.8 ps
-off, so the top's figures here are r22's   in r22 (r23)
-Slew at partition pins, judged flat        145 pins over 320 ps at SS, worst 503.9 ps at
-                                           ``u_bank3/drain_resume[3]`` (r22 databases). The
-                                           edge buffers that answer it reach 246.7 ps at
-                                           global route on r22's placement. Flat timing has
-                                           not yet judged a routed top with them (r23).
-ECO bank timing                            setup -77.1 ps (TNS -5,154.9 ps), hold -2.1 ps on
-                                           the ECO stage's final database, which had no
-                                           repair after its route (r23)
-ECO revision sign-off                      not run at any level. The ECO top has no timing,
-                                           DRC or LVS figure.
-Gate-level simulation of the ECO revision  not run
+Top hold at FF                             -1.6 ps from ``res_ready`` into ``res_data[63]``,
+                                           1 of 11,213 endpoints (r25), in both revisions
+Flat setup at SS                           -7.7 ps from ``arr_sum`` into
+                                           ``u_input.g_lane[3].u_lane.enq_sum[198]`` (r25),
+                                           -7.8 ps with the ECO bank
 SRAM model                                 typical corner only, with a 10% derate (section 9)
 SRAM layout                                none in the kit, 32 empty cells per copy
-Top DRC at sign-off                        run on 200 of the die's 1,000 windows (r22)
-Flat timing of the ``res_ready`` paths     11.6 ps tighter than the top's final stage
-                                           (+0.5 ps against +12.1 ps, r22), not examined
 FF parasitics                              the SS extraction, since the kit has one rule set
-Top insertion delay                        not recorded (section 5)
 Top abstract and timing model              not written (section 11)
 Placement other than R0                    not checked
 =========================================  ====================================================

@@ -264,8 +264,19 @@ bank, ``--only coverage``, corrected exclusions       PASS: lines and branches 1
 top, ``--only lock,design,bench``                     PASS, same figures
 ====================================================  =====================================
 
-The top ECO configuration's coverage and mutants, and with them the base
-top's survivors 8 and 20, have not been run. The bank's ``in_ready`` and
+The top ECO configuration's lock, design, bench, coverage and mutants
+checks passed on the patched RTL in r25 (``--only``, outside the sign-off
+run), with one survivor (29, a stuck value in the bank's drain read
+logic) under the bar.
+
+The ECO revision's layout is checked as the base revision's is, with the
+ECO bank in place of the base bank (``make eco-own-checks``): scan shift
+through the ECO bank's 29 chains and the top's 146, flat timing across the
+levels, the bank's layout targets and the four-state simulation of the
+patched RTL. ``make eco-check`` compares the ECO bank with the base bank's
+database: cells added, moved, resized and removed, pins, clock nets and
+their sinks, and the new flops' scan chains, and it fails on each of six
+broken copies (``make eco-check-fault``). The bank's ``in_ready`` and
 the forced grant are seen only through the model and ``arr_ready``, not
 directly, and the model and section 9 of the specification rest on one
 reading of the requirement.
