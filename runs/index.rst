@@ -49,10 +49,15 @@ r22     top         signed off           +14.0       0.0          +3.4    0     
 r23     bank        signed off           +6.0        0.0          +0.7    383       0      7,541, 58%
 r23     drain       signed off           +6.7        0.0          +3.9    0         0      4,834, 64%
 r23     top         global route         -442.3      n/a          -14.7   0         n/a    first ECO round at landing
+r24     top         second ECO round     -49.6       -2,689.6     +3.2    0         0      stopped, ``res_ready`` paths
+r24     ECO bank    sign-off run         +6.1        0.0          +1.6    0         0      frozen tree and clock slew fail
+r25     top         sign-off run         +3.2        0.0          -1.6    0         0      79,129, 80%
+r25     ECO bank    signed off           +5.1        0.0          +0.7    0         0      51 cells added, 1 removed
+r25     ECO top     sign-off run         +3.2        0.0          -1.6    0         0      open on the base top's hold
 ======  ==========  ===================  ==========  ===========  ======  ========  =====  ==================
 
 The records are ``r01_first_synthesis.rst`` to
-``r23_from_empty.rst``. The r23 rows of the partitions give their
+``r25_result_column.rst``. The r23 rows of the partitions give their
 from-empty build's sign-off runs.
 For r19 the DRC column gives the routing violations that the ECO stage's
 router left; the sign-off DRC, run on 200 of the die's 1,000 windows,

@@ -9,67 +9,69 @@ SS, 0.63 V, 100 C, as three hardened levels: the top (`accb_top`), a bank
 partition placed four times (`accb_bank`, eight 128 x 64 SRAMs each) and a
 drain partition (`accb_drain`). The chip carries 144 of these blocks.
 
-![Floorplan of the whole block](runs/pictures/r22_top_floorplan.svg)
+![Floorplan of the whole block](runs/pictures/r25_top_floorplan.svg)
 
-The picture is drawn from the top's final DEF of run r22
+The picture is drawn from the top's final DEF of run r25
 (`scripts/block_picture.py`): the four banks stacked on the west, the drain
 below the keep-out on the east, the channels between them, the top's own
-cells (shaded by density) in the west input strip and the vertical channel,
-and the pins by edge: array rows on the west, exponents on the north, FP64
-results on the east and the ring on the south.
+cells (shaded by density) in the west input strip, the vertical channel and
+the result column east of the drain, and the pins by edge: array rows on
+the west, exponents on the north, FP64 results on the east and the ring on
+the south.
 
-## Status
+## Status: release 1.0
 
-The base revision was signed off at every level in r22, on databases kept
-across script changes. The from-empty build that replaces them (r23,
-`runs/r23_from_empty.rst`) was started on a clean clone with an empty
-build folder and stages keyed on content. At landing it had signed off the
-drain (SIGNOFF PASS, 27 checks) and the bank (SIGNOFF PASS, 29 checks).
-The top was rebuilt to its detailed route (0 violations) but came out
-442.3 ps short of setup at global route (r22: 53.8 ps), and was in its
-first ECO round at landing. Its sign-off, the flat timing and the layout
-and scan checks of the whole block had not run. Until they do, the top's
-figures below are r22's.
+Release 1.0 is the landing that carries this README. Its figures come
+from runs r23 and r25 (`runs/r23_from_empty.rst`,
+`runs/r25_result_column.rst`), made by `make` in one build folder that
+started empty in r23 and was continued stage by stage as the keys decided,
+at the commits each record names. Both revisions ship.
 
-The ECO revision (forced merge grant, specification section 9) has its
-specification, RTL patch, reference model, bench cases and sign-off
-configurations; its bench passes on the patched RTL (`fold_wait_max` 17,
-911 rows per 1,000 cycles). Its layout stage has not yet reached a routed
-database with positive slack, so the ECO revision is not signed off at
-any level.
+- **Base revision.** The bank and the drain are signed off (SIGNOFF PASS,
+  r23). The top is **not signed off**: its `signoff run` passes 28 checks
+  and fails `slack` on one hold endpoint, 1.6 ps short at FF
+  (`res_ready` into `res_data[63]`, r25). The project's flat timing across
+  the three levels fails setup by 7.7 ps at SS on one array input path
+  (r25). Both misses stand in `signoff/pending` with their causes.
+- **ECO revision** (forced merge grant, specification section 9). The ECO
+  bank is built from the base bank's signed-off database by a scripted ECO
+  stage (`flow/lib/eco_revision.tcl`, `mk/eco.mk`) and is signed off
+  (SIGNOFF PASS, r25). The ECO top is the base top's layout with the ECO
+  bank's views and GDS, so it carries the base top's hold miss and is not
+  signed off either (SIGNOFF OPEN, with that miss as its only open item).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that made it and the commit of its
-flow. r23 is the from-empty build of the base revision
-(`runs/r23_from_empty.rst`); r22 is the last complete build of the top.
+Each figure names the run in `runs/` that made it. r23 is the from-empty
+build of the partitions (commit ebabbc0), r25 the top with its result
+registers fixed and the ECO revision (commit d532c04).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, drain | SIGNOFF PASS | PASS, 27 checks; setup +6.7 ps (SS), hold +3.9 ps (FF) | r23, ebabbc0 |
-| Sign-off, bank | SIGNOFF PASS | PASS, 29 checks; setup +6.0 ps (SS), hold +0.7 ps (FF) | r23, ebabbc0 |
-| Sign-off, top | SIGNOFF PASS | PASS, 29 checks; setup +14.0 ps, hold +3.4 ps (r23 not finished) | r22, 316bb31 |
-| Port register skew, top (every corner) | <= 44.4 ps | 23.8 ps | r22, 316bb31 |
-| Port register skew, partitions | <= 44.4 ps | bank 24.5 ps, drain 14.5 ps | r23 |
-| Clock-pin slew at typical | <= 60 ps | bank 46.6 ps, drain 48.7 ps; top 26.9 ps | r23; r22 |
-| Static IR drop | <= 3% (1% per partition, 2% top) | bank 0.93%, drain 0.31%; top 0.71% | r23; r22 |
-| Routing violations, DRC, LVS | 0 | 0, 0, LVS passes at every level | r23 (partitions), r22 (top) |
-| Flat timing across the levels | setup, hold >= 0 | +0.5 ps setup (SS), +3.4 ps hold (FF) | r22, 316bb31 |
-| Slew at partition pins, flat | <= 320 ps | 503.9 ps at `u_bank3/drain_resume[3]`, 145 pins over at SS (miss, before the edge buffers of e60b02d) | r22 databases, check of e60b02d |
-| Sustained throughput | >= 900 rows per 1,000 cycles | 912 | bench `workload`, r23 |
-| Drain time | <= 560 cycles | 544 | bench `workload`, r23 |
-| Coverage, lines and branches | >= 90% | 100%, 100% at every level | CI at a2df864 |
-| Mutants | bars of each level | pass at every level (bank 90.0%, 85.0%; drain 93.3%, 95.0%) | CI at a2df864; r23 |
+| Sign-off, drain | SIGNOFF PASS | PASS, 27 checks; setup +6.7 ps (SS), hold +3.9 ps (FF) | r23 |
+| Sign-off, bank | SIGNOFF PASS | PASS, 29 checks; setup +6.0 ps, hold +0.7 ps | r23 |
+| Sign-off, top | SIGNOFF PASS | **FAIL** on `slack` alone (28 passed): hold -1.6 ps at FF on 1 of 11,213 endpoints; setup +3.2 ps | r25 |
+| Sign-off, ECO bank | SIGNOFF PASS | PASS, 29 checks, the [frozen] table against the base bank and the cell goal among them; setup +5.1 ps, hold +0.7 ps | r25 |
+| Sign-off, ECO top | SIGNOFF PASS | **OPEN** on `slack` alone (28 passed, levels with the ECO bank's run among them): the base top's hold miss, -1.6 ps at FF; setup +3.2 ps | r25 |
+| Flat timing across the levels | setup, hold >= 0 | **setup -7.7 ps** (func, SS); hold +3.9 ps (FF); shift mode passes | r25 |
+| Slew at partition pins, flat | <= 320 ps | 293.5 ps at `u_bank3/drain_start`, 0 pins over, capacitance within limits | r25 |
+| Port register skew (every corner) | <= 44.4 ps | top 27.1 ps, bank 24.5 ps, drain 14.5 ps | r25; r23 |
+| Clock-pin slew at typical | <= 60 ps | top 52.1 ps, bank 46.6 ps, drain 48.7 ps | r25; r23 |
+| Static IR drop | <= 3% (1% per partition, 2% top) | top 0.70%, bank 0.93%, drain 0.31% | r25; r23 |
+| Routing violations, DRC, LVS | 0 | 0, 0, LVS passes at every level | r25; r23 |
+| Sustained throughput | >= 900 rows per 1,000 cycles | 912 (base), 911 (ECO) | bench `workload`, r25 |
+| Drain time | <= 560 cycles | 544 | bench `workload`, r25 |
+| ECO merge wait | <= 17 cycles | 17 | ECO bench, r25 |
+| ECO cells added or moved | <= 200 | 51 added, 0 moved, 4 resized, 1 removed; pins, clock nets and chains kept (`make eco-check`) | r25 |
+| Coverage, lines and branches | >= 90% | 100%, 100% at every level of both revisions | r25; r23 |
+| Mutants | bars of each level | pass at every level (top 90.0%, 95.0%; bank 90.0%, 85.0%; drain 93.3%, 95.0%; ECO bank 93.3%, 85.0%; ECO top 96.7%, 95.0%) | r25; r23 |
 | Bank utilization, placed (final) | 52% +- 1 | 52.3% (58.2%) | r23 |
 | Drain utilization, placed (final) | 58% +- 1 | 58.6% (64.3%) | r23 |
-| Outline | bank <= 17,057, drain <= 7,609, die <= 98,725 um2 | 17,056.3, 7,608.7, 98,724.1 um2 | r23; r22 |
+| Outline | bank <= 17,057, drain <= 7,609, die <= 98,725 um2 | 17,056.3, 7,608.7, 98,724.1 um2 | r23; r25 |
 | Cells, synthesized | planned 194,000 (first estimate 121,000) | 193,983 | r23 |
-| Scan chains | <= 395 flops (bank), <= 400 | every chain within its limit and shifting: bank 29 chains, drain 18, top 146 with the partitions' | `scan-shift` r23 (partitions), r22 (top) |
-| SLVT share | <= 28% of cells | bank 0.1%, drain 2.3%, top 0.3% | r23; r22 |
-| Channels between partitions | <= 12 um | 10.152 um | r22 |
-| ECO merge wait, throughput | <= 17 cycles, >= 900 | 17, 911 on the patched RTL (layout not routed) | ECO bench, f2f2565 |
-| ECO cells added or moved | <= 200 | 34 added, 0 moved, 1 removed (`make eco-check` passes: pins, clock tree, chains of at most 390 flops) | ECO stage on r23's bank, 09c9465 |
-| ECO bank timing, final stage | setup, hold >= 0 | -77.1 ps setup (TNS -5,154.9 ps), -2.1 ps hold (miss: no repair after the ECO route) | ECO stage on r23's bank, 09c9465 |
+| Scan chains | <= 395 flops (bank), <= 400 | every chain shifts: bank 29 chains of at most 390 flops, drain 18, top 146 with the partitions' | `scan-shift` r25 (top, ECO bank), r23 |
+| SLVT share | <= 28% of cells | top 2.4%, bank 0.1%, drain 2.3% | r25; r23 |
+| Channels between partitions | <= 12 um | 10.152 um | r25 |
 
 ## Size
 
@@ -90,72 +92,84 @@ padded or cut.
 - The base revision's RTL, bench and sign-off configurations of every
   level; RTL freeze with the outline of the utilization targets
   (specification, section 10).
-- Stages keyed on the content of their inputs (r23, section 2).
-- The ECO stage with one table of rounds, in which every round after the
-  first keeps `repair_design` off nets over the slew limit on the
-  extraction, at every level (5d6f447).
-- Nets between partitions buffered in the top's vertical channel, and
-  flat timing judging slew and capacitance at every cell pin
-  (floorplan document, section 4.3).
+- Stages keyed on the content of their inputs (r23, section 2), and the
+  final stage's files standing on its database alone, since make ran a
+  pattern rule with several targets again on an unchanged key (r24,
+  section 3).
+- The top's global route redone whole after repair (r24), and the result
+  registers fixed beside their pins (r25, floorplan document, section 4.2).
+- Nets between partitions buffered in the top's vertical channel; flat
+  timing judges slew and capacitance at every cell pin, and on r25 no pin
+  is over the limit.
+- The ECO revision: specification section 9, the RTL and bench patches in
+  `eco/`, the reference model, the scripted ECO stage on the base bank's
+  routed database, its own check (`make eco-check`), and the ECO's own
+  checks (`make eco-own-checks`: scan shift, flat timing, layout targets,
+  four-state simulation with the ECO bank).
+- Hand-off: `make handoff` collects GDS, partition abstracts and timing
+  models, netlists, extractions, mode constraints and routed databases of
+  both revisions, with a manifest; integration notes in
+  `doc/integration.rst`.
 - Own checks of the final databases, each seen to fail on a bad input
-  (`doc/checks.rst`).
-- The run history of every earlier item is in `runs/index.rst`.
+  (`doc/checks.rst`). The run history is in `runs/index.rst`.
 
 ## Open
 
-- The from-empty top (r23): the cause of its setup miss at global route
-  (an INVx1 driving 76.1 fF to `res_data[39]`'s pin), the rest of its
-  build, `signoff run`, flat timing with the slew judgement, and the layout and scan checks of the whole block.
-  The r22 top has no edge buffers, and flat timing's slew judgement fails
-  on it (145 pins over 320 ps at SS); the buffers are tried only to global
-  route (worst 246.7 ps there).
-- The ECO revision's layout: the stage (`flow/lib/eco_revision.tcl`) took
-  r23's signed-off bank to an ECO bank with GDS and views (0 routing
-  violations), but its final stage misses setup by 77.1 ps and hold by
-  2.1 ps, and the final SPEF names nets of the new flops that the timer
-  does not find. The stage has no repair after its route. No ECO sign-off
-  has run at any level, and `make handoff` and `doc/integration.rst` are
-  not written. The top ECO configuration's coverage and mutants have not
-  run. The ECO stage repeats procs of the ECO round and fill scripts
-  (found by the duplicate finder, not folded).
-- In r23's last invocation the drain's final stage ran again with an
-  unchanged key (its DEF came out identical); the cause was not found.
-- Hold buffers are 1.3 to 2.0 points of utilization, three quarters of
-  them on scan links (r23 record, section 4).
-- From earlier runs: flat timing read the `res_ready` paths 11.6 ps
-  tighter than the top's final stage (r22, not examined); the cause of
-  r21's 362 bank routing violations was not isolated.
-- The three misses above (the r23 top's setup, the slew at partition
-  pins on r22, the ECO bank's timing) stand in `signoff/pending` with
-  their figures; no sign-off check fails on a signed-off level.
+- The top's hold miss of 1.6 ps at FF on one result register
+  (`res_ready` into `res_data[63]`, r25). The flow's last ECO round read
+  +0.9 ps there on its own extraction, and its delay-cell pass acts only
+  below 0 ps on a port-launched path. Both revisions' tops carry it.
+- Flat setup of -7.7 ps at SS on one array input path (`arr_sum` into
+  `u_input.g_lane[3].u_lane.enq_sum[198]`, r25), which the top's final
+  stage read at +4.6 ps on the partitions' views. The path runs through
+  three HB4xp67 cells that hold repair put there after the tree, where it
+  stopped 32.8 ps short (RSZ-0064) and its legalization moved cells up to
+  94 um.
+- A from-empty `make signoff` in one invocation has not been run; r23 to
+  r25 continued one build folder at several commits.
+- The duplicate finder pairs `net_pins` of `flow/lib/eco_revision.tcl`
+  with the ECO round's. Folding them changes `flow/lib/eco.tcl`, an input
+  of every level's ECO rounds, so it waits for the next rebuild.
+- OpenROAD databases do not repeat in their bytes at 4 threads even where
+  the design does (the drain's global route, r24), so a key that hashes a
+  database can redo the next stage once.
+- Hold buffers are 1.3 to 2.0 points of the partitions' utilization,
+  three quarters of them on scan links (r23 record, section 4).
+- No mirrored or rotated placement of the block has been checked, and the
+  hand-off carries no abstract or timing model of the whole block.
 
 ## Use
 
 The project needs the installed `signoff` command (the sign-off judge),
 OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3,
-and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`.
-`make model` also needs rumur.
+KLayout's Python module, and the ASAP7 platform of the OpenROAD flow
+scripts in `$FLOW_HOME`. `make model` also needs rumur.
 
 The test command is `make ci` (`.ci/run`). It runs, side by side, the
 model self-test, `signoff run --only lock,design,bench,mutants,coverage`
-on each level, the bank's flow through placement with its constraint and
-supply checks, `signoff run --early` on every level, and the floorplan and
-scan target check on the placed bank with its failure on a turned SRAM.
-A run of `.ci/run` on a clean clone with an empty HOME passed on commit
-a2df864 (`ci: 10 passed, 0 failed`, 1,614 s) with `CI_JOBS=4` and three
-and two cores for the sign-off runs, beside the r23 flow run; the commits
-after it change only the README and the r23 record. On an idle machine
-the default of ten jobs is expected to take about 16 minutes, which has
-not been measured.
+on each level and on the ECO bank, the bank's flow through placement with
+its constraint and supply checks, `signoff run --early` on every level,
+and the floorplan and scan target check on the placed bank with its
+failure on a turned SRAM. A run of `.ci/run` on a clean clone with an
+empty HOME passed on commit d532c04 (`ci: 11 passed, 0 failed`, 1,837 s)
+with `CI_JOBS=3` and two or three cores for each sign-off run, beside the
+r25 flow run; the commits after it change only documents, run records and
+`runs/signoff.csv`. The time on an idle machine with the default of ten
+jobs has not been measured.
 
-`make signoff` builds every level to GDS, writes the partitions' views one
-corner a session, runs `signoff run` on each level, and runs the own checks
-(`flat-timing`, `scan-shift`, `fourstate`, `check-layout`). A stage is
-redone when the content of one of its inputs changes
-(`build/LEVEL/keys/`); copy a build folder with its dates kept.
+`make signoff` builds every level of both revisions to GDS, writes the
+partitions' views one corner a session, runs `signoff run` on each level,
+and runs the own checks (`flat-timing`, `scan-shift`, `fourstate`,
+`check-layout`, and for the ECO revision `eco-check` and
+`eco-own-checks`). A stage is redone when the content of one of its inputs
+changes (`build/LEVEL/keys/`); copy a build folder with its dates kept.
+`make handoff` collects the hand-off views of both revisions in
+`build/handoff/base` and `build/handoff/eco`.
+
 Other targets: `make LEVEL-place`, `make LEVEL-cts`, `make LEVEL-grt`,
 `make LEVEL-route`, `make LEVEL-eco`, `make views`, `make early`,
-`make model`, `make build/accb_top/block.svg`, and the `-fault` twin of each
-own check. The ECO revision: `make eco-rtl`, `make eco-synth` and
-`make eco-bank` (`mk/eco.mk`; the layout ECO script is
-`flow/lib/eco_revision.tcl`).
+`make model`, `make build/accb_top/block.svg`, and the `-fault` twin of
+each own check. The ECO revision: `make eco-rtl`, `make eco-synth`,
+`make eco-bank`, `make eco-top` and `make signoff-eco` (`mk/eco.mk`). The
+ECO script of the hand-off is `flow/lib/eco_revision.tcl` with its patch
+finder `flow/lib/eco_patch.py` and the patches in `eco/`.
