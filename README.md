@@ -151,10 +151,10 @@ on each level and on the ECO bank, the bank's flow through placement with
 its constraint and supply checks, `signoff run --early` on every level,
 and the floorplan and scan target check on the placed bank with its
 failure on a turned SRAM. A run of `.ci/run` on a clean clone with an
-empty HOME passed on commit d532c04 (`ci: 11 passed, 0 failed`, 1,837 s)
+empty HOME passed on commit 4319c78 (`ci: 11 passed, 0 failed`, 1,900 s)
 with `CI_JOBS=3` and two or three cores for each sign-off run, beside the
-r25 flow run; the commits after it change only documents, run records and
-`runs/signoff.csv`. The time on an idle machine with the default of ten
+r25 sign-off runs; the commits after it change only documents, run
+records, `runs/signoff.csv` and `signoff/pending`. The time on an idle machine with the default of ten
 jobs has not been measured.
 
 `make signoff` builds every level of both revisions to GDS, writes the
