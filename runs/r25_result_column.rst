@@ -2,12 +2,12 @@
 .. r25_result_column.rst : top with fixed result registers, both revisions
 .. ===========================================================================
 
-===========================================================================
-r25: the top with its result registers fixed, and both revisions signed off
-===========================================================================
+=================================================================
+r25: the top with its result registers fixed, and the ECO revision
+=================================================================
 
 r25 continues the build folder of r23 and r24 at commits 1f21d2e to
-d532c04. It rebuilds the top from its pins with the result registers fixed
+4319c78. It rebuilds the top from its pins with the result registers fixed
 beside their pins, and the ECO revision's bank with each new flop on its
 nearest clock leaf. The partitions of the base revision are r23's, whose
 databases and GDS the keys kept (r24, section 3). Figures are SS setup and
