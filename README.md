@@ -151,11 +151,10 @@ on each level and on the ECO bank, the bank's flow through placement with
 its constraint and supply checks, `signoff run --early` on every level,
 and the floorplan and scan target check on the placed bank with its
 failure on a turned SRAM. A run of `.ci/run` on a clean clone with an
-empty HOME passed on commit 4319c78 (`ci: 11 passed, 0 failed`, 1,900 s)
-with `CI_JOBS=3` and two or three cores for each sign-off run, beside the
-r25 sign-off runs; the commits after it change only documents, run
-records, `runs/signoff.csv` and `signoff/pending`. The time on an idle machine with the default of ten
-jobs has not been measured.
+empty HOME passed on commit c19ec89 (`ci: 11 passed, 0 failed`, 1,000 s)
+with `CI_JOBS=5` and three or four cores for each sign-off run, on an
+otherwise idle machine; the commits after it change only run records and
+this README. The default of ten jobs has not been timed.
 
 `make signoff` builds every level of both revisions to GDS, writes the
 partitions' views one corner a session, runs `signoff run` on each level,
