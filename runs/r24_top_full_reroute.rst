@@ -176,3 +176,6 @@ among them). r25 hangs each new flop on the nearest free-running leaf.
 * The top was not finished in this run (section 4).
 * The r24 ECO bank's sign-off run was stopped before drc, ir, mutants and
   antenna had run.
+* The record has no layout picture. r24's databases were rebuilt in the
+  same build folder by r25 before one was drawn, and r25's record carries
+  the top's picture.

@@ -44,7 +44,8 @@ at the commits each record names. Both revisions ship.
 
 Each figure names the run in `runs/` that made it. r23 is the from-empty
 build of the partitions (commit ebabbc0), r25 the top with its result
-registers fixed and the ECO revision (commit d532c04).
+registers fixed and the ECO revision (commit d532c04; the ECO top's
+configuration at 4319c78).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
