@@ -431,6 +431,56 @@ if {$eco_round > 1} {
   lappend setup_options -skip_buffering
 }
 set setup_margin 5.0
+
+# Delay cells that the tree stage's hold repair put on the top's input
+# paths outlive their need: by the routed clock, the r25 top's first round
+# found 2,920 of them on paths under 30 ps of setup slack, on which setup
+# stood at -49.9 ps, while the input path of arr_sum[966] through three
+# HB4xp67 (117 ps at FF) kept +83.2 ps of hold in flat timing at FF.
+# Flat timing then read that path at -7.7 ps at SS, where the sign-off run
+# of the top, whose port budgets count from the mean of the top's own
+# registers, read +3.2 ps. In the first round at a level with partitions,
+# each delay cell on a path under trim_setup_want of setup slack is taken
+# out, worst setup first, where the worst hold slack through it less its
+# own delay at FF leaves trim_hold_keep: the partition hold margin below
+# and 8 ps for the extraction of the merged net. In a trial of this pass
+# on the r25 top's route with 30 ps in place of 40, 970 came out, and
+# setup stood at +1.0 ps (TNS 0) before any repair, with hold unchanged at
+# -44.5 ps. The partitions keep the rounds that signed them off.
+set trim_setup_want 40.0
+set trim_hold_keep  20.0
+proc trim_hold_cells {} {
+  global block trim_setup_want trim_hold_keep
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^HB\dxp67_ASAP7_75t_} [[$inst getMaster] getName]]} continue
+    set cell [get_cells -quiet [$inst getName]]
+    if {![llength $cell]} continue
+    set setup [get_property [get_pins -of_objects $cell -filter "direction==output"] slack_max]
+    if {$setup < $trim_setup_want} {
+      lappend candidates [list $setup [$inst getName]]
+    }
+  }
+  set removed 0
+  foreach item [lsort -real -index 0 $candidates] {
+    set cell [get_cells [lindex $item 1]]
+    set in   [get_pins -of_objects $cell -filter "direction==input"]
+    set out  [get_pins -of_objects $cell -filter "direction==output"]
+    if {[get_property $out slack_max] >= $trim_setup_want} continue
+    set delay [expr {max([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise], \
+                         [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+    if {[get_property $out slack_min] - $delay < $trim_hold_keep} continue
+    remove_buffers [lindex $item 1]
+    incr removed
+  }
+  puts "hold delay cells: [llength $candidates] on paths under $trim_setup_want ps of setup slack, $removed taken out"
+}
+if {$partitions && $eco_round == 1} {
+  trim_hold_cells
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 if {$eco_round == 1} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal {*}$setup_options
 } else {
@@ -810,15 +860,20 @@ proc launched_by_partition {pin} {
   return [expr {[llength $start] && [[[sta::sta_to_db_inst $start] getMaster] isBlock]}]
 }
 
+# At a level with partitions every endpoint keeps hold_floor: the top's
+# third round timed res_ready into res_data[63] at +0.9 ps at FF, and its
+# sign-off run read -1.6 ps on the final extraction (r25).
+set hold_floor [expr {$partitions ? 4.0 : 0.0}]
+
 proc hold_violators {} {
-  global reports stage partitions partition_hold_margin hard_blocks
+  global reports stage partitions partition_hold_margin hard_blocks hold_floor
   set margin [expr {$partitions ? $partition_hold_margin : 0.0}]
   set file $reports/$stage.hold.rpt
   report_checks -path_delay min -format end -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 -digits 1 > $file
   set pins {}
   foreach line [split [read_text $file] "\n"] {
     if {![regexp {^(\S+) \((\S+)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin cell slack]} continue
-    if {$slack < 0.0 || $cell in $hard_blocks || ($partitions && [launched_by_partition $pin])} {
+    if {$slack < $hold_floor || $cell in $hard_blocks || ($partitions && [launched_by_partition $pin])} {
       lappend pins $pin
     }
   }
