@@ -443,12 +443,35 @@ set setup_margin 5.0
 # each delay cell on a path under trim_setup_want of setup slack is taken
 # out, worst setup first, where the worst hold slack through it less its
 # own delay at FF leaves trim_hold_keep: the partition hold margin below
-# and 8 ps for the extraction of the merged net. In a trial of this pass
-# on the r25 top's route with 30 ps in place of 40, 970 came out, and
-# setup stood at +1.0 ps (TNS 0) before any repair, with hold unchanged at
-# -44.5 ps. The partitions keep the rounds that signed them off.
+# and 8 ps for the extraction of the merged net. Its loads join its input
+# net in the database, as the top's clock rebalance does, since
+# remove_buffers stopped on the incremental global route (GRT-0703). In a
+# trial on the r25 top's route, 1,013 of 3,057 came out, and setup stood
+# at +1.0 ps (TNS 0) before any repair, with hold unchanged at -44.5 ps.
+# The partitions keep the rounds that signed them off.
 set trim_setup_want 40.0
 set trim_hold_keep  20.0
+
+proc take_out_delay_cell {inst} {
+  set output   [$inst findITerm Y]
+  set upstream [[$inst findITerm A] getNet]
+  set out      [$output getNet]
+  if {$upstream eq "NULL" || $out eq "NULL" || [llength [$out getBTerms]]} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {$iterm ne $output} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  return 1
+}
+
 proc trim_hold_cells {} {
   global block trim_setup_want trim_hold_keep
   set candidates {}
@@ -470,13 +493,16 @@ proc trim_hold_cells {} {
     set delay [expr {max([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise], \
                          [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
     if {[get_property $out slack_min] - $delay < $trim_hold_keep} continue
-    remove_buffers [lindex $item 1]
-    incr removed
+    incr removed [take_out_delay_cell [$block findInst [lindex $item 1]]]
   }
   puts "hold delay cells: [llength $candidates] on paths under $trim_setup_want ps of setup slack, $removed taken out"
+  return $removed
 }
-if {$partitions && $eco_round == 1} {
-  trim_hold_cells
+
+# The edits bypass the parasitics estimator, so the timing is set up again
+# as after the clock rebalance.
+if {$partitions && $eco_round == 1 && [trim_hold_cells]} {
+  time_on_extraction
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
