@@ -81,7 +81,10 @@ ECO_BASE_DIR ?= build/accb_bank
 ECO_BANK     := build/accb_bank_eco
 # The ECO bank runs beside the top's stages, so it takes four threads.
 ECO_THREADS  ?= 4
-ECO_LIBERTY  := $(foreach vt,LVT RVT,$(wildcard build/kit/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib))
+# Expanded when the patch's recipe runs: in a build folder that starts
+# empty, the kit's views are copied only after make has read this file, and
+# an immediate expansion left the patch finder without Liberty (r26).
+ECO_LIBERTY   = $(foreach vt,LVT RVT,$(wildcard build/kit/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib))
 ECO_BASE     := $(addprefix $(ECO_BASE_DIR)/,6_final.odb 6_final_ss.spef 6_final_ff.spef)
 
 # eco_openroad SCRIPT STAGE [ENVIRONMENT]: one OpenROAD session on the ECO bank
