@@ -475,28 +475,30 @@ Target                               Lines
 3 Results on the final databases
 ================================
 
-The own checks ran on the final databases of r23 (bank and drain) and r25
-(top, and the ECO bank in place of the base bank), with 4 threads. Their
-results are given below.
+The own checks ran on the final databases of r26, built from an empty
+build folder (``runs/r26_release.rst``): in the first ``make signoff``
+invocation for the base revision, and in a later one, in the same folder,
+with the ECO bank in place of the base bank. Their results are given
+below.
 
 =========================  ===================================  ===================================
 Check                      Base revision                        ECO revision
 =========================  ===================================  ===================================
-``scan-shift``             pass: bank 29 chains (r23), drain    pass: ECO bank 29 chains, top 146
-                           18 (r23), top 146 (r25)              (r25)
-``fourstate``              pass (r23)                           pass on the patched RTL (r25)
-``check-layout``           pass at every level; top SLVT 2.4%,  pass on the ECO bank (r25)
+``scan-shift``             pass: bank 29 chains, drain 18, top  pass: ECO bank 29 chains, top 146
+                           146 (r26)                            (r26)
+``fourstate``              pass (r26)                           pass on the patched RTL (r26)
+``check-layout``           pass at every level; bank 52.3%      pass on the ECO bank: 52.3% placed
+                           placed, drain 58.6%, top SLVT 0.3%,  (r26)
                            aspect 1.600, keep-out 10.0%,
-                           widest channel 10.152 um (r25)
-``flat-timing``, func SS   fail: setup -7.7 ps at               fail: setup -7.8 ps, same path
-                           ``u_input.g_lane[3].u_lane.          (r25)
-                           enq_sum[198]`` (r25)
-``flat-timing``, func FF   pass: hold +3.9 ps (r25)             pass: hold +3.9 ps (r25)
-``flat-timing``, shift     pass at SS and FF (r25)              pass at SS and FF (r25)
-Slew at partition pins     293.5 ps at ``u_bank3/drain_start``  293.5 ps, 0 pins over (r25)
-                           (SS), 0 pins over 320 ps (r25)
+                           widest channel 10.152 um (r26)
+``flat-timing``, func SS   pass: setup +0.2 ps at               pass: setup +0.7 ps at
+                           ``exp_ready_reg`` (r26)              ``exp_ready_reg`` (r26)
+``flat-timing``, func FF   pass: hold +3.9 ps (r26)             pass: hold +3.9 ps (r26)
+``flat-timing``, shift     pass at SS and FF (r26)              pass at SS and FF (r26)
+Slew at partition pins     293.8 ps at ``u_bank2/scan_in[25]``  293.8 ps, 0 pins over (r26)
+                           (SS), 0 pins over 320 ps (r26)
 ``eco-check``              n/a                                  pass: 51 added, 0 moved, 4
-                                                                resized, 1 removed (r25)
+                                                                resized, 1 removed (r26)
 =========================  ===================================  ===================================
 
 ``make eco-check-fault`` failed the ECO check on each of its six broken

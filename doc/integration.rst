@@ -19,9 +19,9 @@ is built in ASAP7 for 1.125 GHz at SS, 0.63 V, 100 C.
 
 Figures below name the run that measured them, as in the run records.
 Limits and design values are those of the specification and the
-floorplan derivation. The base revision's partitions were last built and
-signed off in r23, and its top built in r25, where its sign-off missed
-one hold endpoint (section 12).
+floorplan derivation. Both revisions were last built from an empty
+build folder in r26, where every level of the base revision passed
+sign-off; r26's partitions are byte-identical to r23's (section 12).
 
 2 Outline and keep-out
 ======================
@@ -182,8 +182,8 @@ The block's own figures at its clock pins are given below.
 ===========================================  ============  ==========  =====
 Figure                                       Limit         Measured    Run
 ===========================================  ============  ==========  =====
-Port register skew, ``core_clk``             44.4 ps       27.1 ps     r25
-Register clock-pin slew, typical corner      60 ps         52.1 ps     r25
+Port register skew, ``core_clk``             44.4 ps       27.8 ps     r26
+Register clock-pin slew, typical corner      60 ps         52.1 ps     r26
 ===========================================  ============  ==========  =====
 
 6 Resets and modes
@@ -333,15 +333,15 @@ Figure                                   Value                  Run
 =======================================  =====================  =====
 Bank setup, worst (func, SS)             +6.0 ps                r23
 Bank hold, worst (FF)                    +0.7 ps                r23
-Flat setup across the levels (SS)        -7.7 ps                r25
-Flat hold across the levels (FF)         +3.9 ps                r25
+Flat setup across the levels (SS)        +0.2 ps                r26
+Flat hold across the levels (FF)         +3.9 ps                r26
 Bank static drop                         0.93%                  r23
 Bank power                               88.6 mW                r21
 =======================================  =====================  =====
 
 The drain has no SRAM, so its setup of +6.7 ps and hold of +3.9 ps (r23)
-are not estimates. The top's own sign-off figures, setup +3.2 ps and
-hold -1.6 ps (r25), rest on the partitions' models. Every partition port
+are not estimates. The top's own sign-off figures, setup +9.9 ps and
+hold +5.3 ps (r26), rest on the partitions' models. Every partition port
 is registered at the partition edge, so no arc of those models passes
 through an SRAM.
 
@@ -441,8 +441,8 @@ GDS are empty and must be filled from the SRAM's own layout at the chip.
 
 The target fails on a missing or empty source, and on a file in the
 folder that is not on its list. ``make clean-handoff`` removes both
-folders. On the r25 build folder it collected both revisions, 942 MB
-each, and both manifests check.
+folders. On the r26 build folder it collected both revisions, 939 MB
+(base) and 940 MB (ECO), and both manifests check.
 
 No abstract and no timing model of ``accb_top`` itself is written. The
 chip must write them from the top's database, as the flow writes the
@@ -451,20 +451,16 @@ partitions' views, and that has not been done or checked.
 12 Known limitations
 ====================
 
-The bank and the drain are signed off (r23). The top is built and routed
-with 0 violations and 0 DRC markers, but its sign-off fails on one hold
-endpoint, and the project's flat timing on one setup path (r25). The ECO
-revision's state is given in the README's table of targets. The open
-items that concern integration are given below.
+Every level of the base revision is signed off (r26), and the project's
+own checks pass on it, flat timing across the levels among them. The ECO revision is signed off
+at both of its levels in the same build folder (r26).
+The open items that concern integration are given below.
 
 =========================================  ====================================================
 Limitation                                 Figure
 =========================================  ====================================================
-Top hold at FF                             -1.6 ps from ``res_ready`` into ``res_data[63]``,
-                                           1 of 11,213 endpoints (r25), in both revisions
-Flat setup at SS                           -7.7 ps from ``arr_sum`` into
-                                           ``u_input.g_lane[3].u_lane.enq_sum[198]`` (r25),
-                                           -7.8 ps with the ECO bank
+Flat setup at SS                           +0.2 ps at ``exp_ready_reg`` from ``exp_valid``
+                                           (r26), where the top's sign-off reads +9.9 ps
 SRAM model                                 typical corner only, with a 10% derate (section 9)
 SRAM layout                                none in the kit, 32 empty cells per copy
 FF parasitics                              the SS extraction, since the kit has one rule set

@@ -671,6 +671,25 @@ round's own extraction. In the second round setup repair only sizes
 cells and swaps their threshold voltage, and hold is mended only by the
 smallest delay cell where the path has setup slack for it.
 
+At the top, the tree stage repairs hold on a clock that placement
+estimates give, and by the routed clock many of its delay cells are no
+longer needed while they still cost the input paths their setup. On the
+r25 top's route, 2,920 delay cells stood on paths with less than 30 ps of
+setup slack, on which setup was -49.9 ps, and flat timing read -7.7 ps at
+SS on an array input path through three HB4xp67 that kept 83.2 ps of
+hold at FF. The first ECO round at the top therefore takes out each delay
+cell on a path with less than 40 ps of setup slack where the worst hold
+slack through it, less its own delay at FF, still leaves 20 ps: the 12 ps
+kept at partition edges and 8 ps for the extraction. Its loads join its
+input net. The rounds also keep 4 ps of hold at every endpoint of the
+top, since the r25 top's last round timed a result register at +0.9 ps
+where sign-off read -1.6 ps. In a trial on the r25 build folder (run
+r26), the first round took 944 delay cells out, the top's slack check
+passed with setup +9.9 ps at SS and hold +5.3 ps at FF, and flat timing
+passed in both modes at both corners. The from-empty build of r26 gave
+the same top, byte for byte, and its sign-off passed. The partitions'
+rounds are unchanged.
+
 Cells that repair inserts between a channel register and its SRAM join the
 channel's placement region before each legalization. The legalizer
 otherwise moves them out of the channel.

@@ -54,10 +54,15 @@ r24     ECO bank    sign-off run         +6.1        0.0          +1.6    0     
 r25     top         sign-off run         +3.2        0.0          -1.6    0         0      79,129, 80%
 r25     ECO bank    signed off           +5.1        0.0          +0.7    0         0      51 cells added, 1 removed
 r25     ECO top     sign-off run         +3.2        0.0          -1.6    0         0      open on the base top's hold
+r26     bank        signed off           +6.0        0.0          +0.7    0         0      9,869, 58%, from empty
+r26     drain       signed off           +6.7        0.0          +3.9    0         0      4,879, 64%, from empty
+r26     top         signed off           +9.9        0.0          +5.3    0         0      79,034, 80%, 944 cells trimmed
+r26     ECO bank    signed off           +5.1        0.0          +0.7    0         0      51 cells added, 1 removed
+r26     ECO top     signed off           +9.9        0.0          +5.3    0         0      base top with the ECO bank
 ======  ==========  ===================  ==========  ===========  ======  ========  =====  ==================
 
 The records are ``r01_first_synthesis.rst`` to
-``r25_result_column.rst``. The r23 rows of the partitions give their
+``r26_release.rst``. The r23 rows of the partitions give their
 from-empty build's sign-off runs.
 For r19 the DRC column gives the routing violations that the ECO stage's
 router left; the sign-off DRC, run on 200 of the die's 1,000 windows,
