@@ -159,11 +159,11 @@ on each level and on the ECO bank, the bank's flow through placement with
 its constraint and supply checks, `signoff run --early` on every level,
 and the floorplan and scan target check on the placed bank with its
 failure on a turned SRAM. A run of `.ci/run` on a clean clone with an
-empty HOME passed on commit ad4ce2f (`ci: 11 passed, 0 failed`, 1,576 s)
-with `CI_JOBS=3`, beside the ECO bank's sign-off run; the commits after
-it change only documents, run records and `signoff/pending`. On an idle
-machine c19ec89 took 1,000 s with `CI_JOBS=5`. The default of ten jobs
-has not been timed.
+empty HOME passed on commit 4418f9c (`ci: 11 passed, 0 failed`, 825 s)
+with `CI_JOBS=5` on an otherwise idle machine, and on ad4ce2f (1,576 s)
+with `CI_JOBS=3` beside the ECO bank's sign-off run; the commit after
+4418f9c changes only this README. The default of ten jobs has not been
+timed.
 
 `make signoff` builds every level of both revisions to GDS, writes the
 partitions' views one corner a session, runs `signoff run` on each level,
