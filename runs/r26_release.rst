@@ -193,6 +193,24 @@ database is byte-identical to r25's ECO bank.
 The top's final DEF of r26, drawn by ``scripts/block_picture.py``.
 
 
+Report lines, as the runs printed them (sign-off verdicts, then the flat
+timing's worst lines at func SS and FF of the base revision):
+
+.. code-block:: text
+
+   SIGNOFF PASS accb_drain: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS accb_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS accb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS accb_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS accb_top_eco: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   worst setup slack 0.2 ps at exp_ready_reg$_DFF_P_/D
+   worst hold slack 3.9 ps at u_drain/u_queue.entry[383]$_DFF_P_/SI
+   worst partition pin slew 293.8 ps at u_bank2/scan_in[25]
+
+``lock`` was not applicable in these runs, because the clone that ran
+them had no copy of the locked limits beside it; CI's sign-off runs on a
+clean clone compare the lock.
+
 5 The thin flat setup margin
 ============================
 
