@@ -537,8 +537,13 @@ if {$eco_round == 1} {
 # to the centre of its loads, so that the wire ahead of it takes the
 # stronger driver before it. Any other driver gets a buffer: halfway to
 # the load of a two-pin net, or at the centre of the farther half of its
-# loads. This runs after setup repair, so that the sizing passes above
-# find every net with the pins that its extraction names.
+# loads. Loads that all stand at the net's far end, the nearest of them
+# more than half as far from the driver as the farther half's centre,
+# count as one load, and their buffer goes halfway too: at the top, the
+# second and the third round each set net6191's buffer beside its two
+# loads, 250 um from its BUFx24, and the pins stayed at 0.3624 ns in
+# sign-off at SS (r27). This runs after setup repair, so that the sizing
+# passes above find every net with the pins that its extraction names.
 set relief_cell BUFx12f_ASAP7_75t_L
 
 proc pin_xy {pin} {
@@ -778,12 +783,8 @@ proc relieve_slew {} {
       continue
     }
     lassign [pin_xy $drivers] dx dy
-    if {[llength $loads] == 1} {
-      set group $loads
-      lassign [pin_xy $loads] lx ly
-      set x [expr {($dx + $lx) / 2.0}]
-      set y [expr {($dy + $ly) / 2.0}]
-    } else {
+    set one_load [expr {[llength $loads] == 1}]
+    if {!$one_load} {
       set keyed {}
       foreach load $loads {
         lassign [pin_xy $load] lx ly
@@ -792,10 +793,22 @@ proc relieve_slew {} {
       set keyed [lsort -real -index 0 $keyed]
       set group [lmap item [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $item 1}]
       lassign [pins_centre $group] x y
+      set far [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {[lindex $keyed 0 0] > $far / 2.0} {
+        set one_load 1
+        puts [format "slew relief on %s: %d loads at %.0f um and more from the driver, as one" \
+          $name [llength $loads] [lindex $keyed 0 0]]
+      }
+    }
+    if {$one_load} {
+      set group $loads
+      lassign [pins_centre $loads] lx ly
+      set x [expr {($dx + $lx) / 2.0}]
+      set y [expr {($dy + $ly) / 2.0}]
     }
     if {![open_site $x $y]} {
       set ideal [format "%.1f %.1f" $x $y]
-      if {[llength $loads] == 1} {
+      if {$one_load} {
         lassign [relief_point $dx $dy $lx $ly] x y
       } else {
         lassign [point_outside $dx $dy $x $y] x y
