@@ -10,7 +10,7 @@
 build/%/6_1_fill.odb: build/%/keys/6_1_fill.key
 	$(call run_openroad,$*,fill,6_1_fill,ECO_LAST=$(call eco_last,$*))
 
-build/%/keys/6_1_fill.key: build/%/$$(call eco_last,$$*).odb flow/lib/fill.tcl $$(call level_inputs,$$*) FORCE
+build/%/keys/6_1_fill.key: build/%/$$(call eco_last,$$*).odb flow/lib/fill.tcl $$(wildcard flow/$$*/rail_feeds.tcl) $$(call level_inputs,$$*) FORCE
 	$(call stage_key,$*,last=$(call eco_last,$*))
 
 FINAL_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_ss.spef 6_final_ff.spef
