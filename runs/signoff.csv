@@ -49,33 +49,33 @@ accb_drain,wire_length_um,178892
 accb_top,bench_cycles,27621
 accb_top,bench_drain_cycles,544
 accb_top,bench_rows_per_kcycle,912
-accb_top,cell_area_um2,2996.66
+accb_top,cell_area_um2,2966.4
 accb_top,core_area_um2,98590
 accb_top,die_area_um2,98724.1
 accb_top,excepted_endpoints,1308
-accb_top,exceptions,20
-accb_top,hold_slack_ns,0.005263
+accb_top,exceptions,21
+accb_top,hold_slack_ns,0.005805
 accb_top,max_delays_ns,10.8888
 accb_top,period_ns,0.8888
-accb_top,power_mw,370.854
-accb_top,setup_slack_ns,0.009929
-accb_top,synth_cells,11911
-accb_top,timed_endpoints,22782
-accb_top,wire_length_um,237418
+accb_top,power_mw,370.444
+accb_top,setup_slack_ns,0.0135
+accb_top,synth_cells,11779
+accb_top,timed_endpoints,22756
+accb_top,wire_length_um,232746
 accb_top_eco,bench_cycles,27639
 accb_top_eco,bench_drain_cycles,544
 accb_top_eco,bench_fold_wait_max,17
 accb_top_eco,bench_rows_per_kcycle,911
-accb_top_eco,cell_area_um2,2996.66
+accb_top_eco,cell_area_um2,2966.4
 accb_top_eco,core_area_um2,98590
 accb_top_eco,die_area_um2,98724.1
 accb_top_eco,excepted_endpoints,1308
-accb_top_eco,exceptions,20
-accb_top_eco,hold_slack_ns,0.005263
+accb_top_eco,exceptions,21
+accb_top_eco,hold_slack_ns,0.005805
 accb_top_eco,max_delays_ns,10.8888
 accb_top_eco,period_ns,0.8888
-accb_top_eco,power_mw,371.215
-accb_top_eco,setup_slack_ns,0.009929
-accb_top_eco,synth_cells,11911
-accb_top_eco,timed_endpoints,22782
-accb_top_eco,wire_length_um,237418
+accb_top_eco,power_mw,370.805
+accb_top_eco,setup_slack_ns,0.0135
+accb_top_eco,synth_cells,11779
+accb_top_eco,timed_endpoints,22756
+accb_top_eco,wire_length_um,232746
