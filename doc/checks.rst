@@ -503,30 +503,32 @@ Target                               Lines
 3 Results on the final databases
 ================================
 
-The own checks ran on the final databases of r26, built from an empty
-build folder (``runs/r26_release.rst``): in the first ``make signoff``
-invocation for the base revision, and in a later one, in the same folder,
-with the ECO bank in place of the base bank. Their results are given
-below.
+The own checks ran on the final databases of r27 (``runs/r27_ring_abort.rst``):
+r26's partitions, built again from their stage inputs, and the top rebuilt
+with the ring controller's mend. The ECO revision's checks ran in the same
+folder with the ECO bank in place of the base bank. Their results are
+given below.
 
 =========================  ===================================  ===================================
 Check                      Base revision                        ECO revision
 =========================  ===================================  ===================================
 ``scan-shift``             pass: bank 29 chains, drain 18, top  pass: ECO bank 29 chains, top 146
-                           146 (r26)                            (r26)
-``fourstate``              pass (r26)                           pass on the patched RTL (r26)
-``check-layout``           pass at every level; bank 52.3%      pass on the ECO bank: 52.3% placed
-                           placed, drain 58.6%, top SLVT 0.3%,  (r26)
-                           aspect 1.600, keep-out 10.0%,
-                           widest channel 10.152 um (r26)
-``flat-timing``, func SS   pass: setup +0.2 ps at               pass: setup +0.7 ps at
-                           ``exp_ready_reg`` (r26)              ``exp_ready_reg`` (r26)
-``flat-timing``, func FF   pass: hold +3.9 ps (r26)             pass: hold +3.9 ps (r26)
-``flat-timing``, shift     pass at SS and FF (r26)              pass at SS and FF (r26)
-Slew at partition pins     293.8 ps at ``u_bank2/scan_in[25]``  293.8 ps, 0 pins over (r26)
-                           (SS), 0 pins over 320 ps (r26)
+                           146 (r27)                            (r27)
+``fourstate``              pass (r27)                           pass on the patched RTL (r27)
+``check-layout``           pass at every level, pin sides       pass on the ECO bank: 52.3% placed,
+                           among them; bank 52.3% placed,       533 pins checked (r27)
+                           drain 58.6%, top SLVT 0.3%, aspect
+                           1.600, keep-out 10.0%, widest
+                           channel 10.152 um (r27)
+``flat-timing``, func SS   pass: setup +17.4 ps at              pass: setup +17.4 ps at
+                           ``u_drain/element[68]`` (r27)        ``u_drain/element[68]`` (r27)
+``flat-timing``, func FF   pass: hold +2.3 ps (r27)             pass: hold +2.4 ps (r27)
+``flat-timing``, shift     pass at SS and FF with the shift     pass at SS and FF (r27)
+                           SDCs as delivered (r27)
+Slew at partition pins     292.9 ps at ``u_bank3/drain_start``  293.0 ps, 0 pins over (r27)
+                           (SS), 0 pins over 320 ps (r27)
 ``eco-check``              n/a                                  pass: 51 added, 0 moved, 4
-                                                                resized, 1 removed (r26)
+                                                                resized, 1 removed (r27)
 =========================  ===================================  ===================================
 
 ``make eco-check-fault`` failed the ECO check on each of its six broken

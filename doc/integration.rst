@@ -20,8 +20,10 @@ is built in ASAP7 for 1.125 GHz at SS, 0.63 V, 100 C.
 Figures below name the run that measured them, as in the run records.
 Limits and design values are those of the specification and the
 floorplan derivation. Both revisions were last built from an empty
-build folder in r26, where every level of the base revision passed
-sign-off; r26's partitions are byte-identical to r23's (section 12).
+build folder in r26; r26's partitions are byte-identical to r23's. Run
+r27 rebuilt the top with the ring controller's ABORTED mend on r26's
+partitions, and every level of both revisions passed sign-off again
+(section 12).
 
 2 Outline and keep-out
 ======================
@@ -124,12 +126,12 @@ Level       Limit     Measured    Run
 ==========  ========  ==========  ==========
 Bank        1.0%      0.93%       r23
 Drain       1.0%      0.31%       r23
-Top         2.0%      0.70%       r25
+Top         2.0%      0.85%       r27
 ==========  ========  ==========  ==========
 
 The sign-off command's power figures on the bench workload are 88.6 mW
-for a bank (r21), 3.56 mW for the drain (r16) and 371.4 mW for the top
-(r25), of which 357.8 mW is the partitions' (the sign-off's macro power
+for a bank (r21), 3.56 mW for the drain (r16) and 370.4 mW for the top
+(r27), of which 357.8 mW is the partitions' (the sign-off's macro power
 figure). Each SRAM is taken at 1.5 mW, so the bank's power and drop
 are estimates (section 9).
 
@@ -182,8 +184,8 @@ The block's own figures at its clock pins are given below.
 ===========================================  ============  ==========  =====
 Figure                                       Limit         Measured    Run
 ===========================================  ============  ==========  =====
-Port register skew, ``core_clk``             44.4 ps       27.8 ps     r26
-Register clock-pin slew, typical corner      60 ps         52.1 ps     r26
+Port register skew, ``core_clk``             44.4 ps       20.8 ps     r27
+Register clock-pin slew, typical corner      60 ps         31.5 ps     r27
 ===========================================  ============  ==========  =====
 
 6 Resets and modes
@@ -350,15 +352,15 @@ Figure                                   Value                  Run
 =======================================  =====================  =====
 Bank setup, worst (func, SS)             +6.0 ps                r23
 Bank hold, worst (FF)                    +0.7 ps                r23
-Flat setup across the levels (SS)        +0.2 ps                r26
-Flat hold across the levels (FF)         +3.9 ps                r26
+Flat setup across the levels (SS)        +17.4 ps               r27
+Flat hold across the levels (FF)         +2.3 ps                r27
 Bank static drop                         0.93%                  r23
 Bank power                               88.6 mW                r21
 =======================================  =====================  =====
 
 The drain has no SRAM, so its setup of +6.7 ps and hold of +3.9 ps (r23)
-are not estimates. The top's own sign-off figures, setup +9.9 ps and
-hold +5.3 ps (r26), rest on the partitions' models. Every partition port
+are not estimates. The top's own sign-off figures, setup +13.5 ps and
+hold +5.8 ps (r27), rest on the partitions' models. Every partition port
 is registered at the partition edge, so no arc of those models passes
 through an SRAM.
 
@@ -458,8 +460,8 @@ GDS are empty and must be filled from the SRAM's own layout at the chip.
 
 The target fails on a missing or empty source, and on a file in the
 folder that is not on its list. ``make clean-handoff`` removes both
-folders. On the r26 build folder it collected both revisions, 939 MB
-(base) and 940 MB (ECO), and both manifests check.
+folders. On the r27 build folder it collected both revisions, 936 MB
+(base) and 937 MB (ECO), and both manifests check.
 
 No abstract and no timing model of ``accb_top`` itself is written. The
 chip must write them from the top's database, as the flow writes the
@@ -468,16 +470,16 @@ partitions' views, and that has not been done or checked.
 12 Known limitations
 ====================
 
-Every level of the base revision is signed off (r26), and the project's
-own checks pass on it, flat timing across the levels among them. The ECO revision is signed off
-at both of its levels in the same build folder (r26).
+Every level of both revisions is signed off (r27, on r26's partitions
+and the rebuilt top), and the project's own checks pass on them, flat
+timing across the levels among them.
 The open items that concern integration are given below.
 
 =========================================  ====================================================
 Limitation                                 Figure
 =========================================  ====================================================
-Flat setup at SS                           +0.2 ps at ``exp_ready_reg`` from ``exp_valid``
-                                           (r26), where the top's sign-off reads +9.9 ps
+Flat hold at FF                            +2.3 ps inside the drain (r27), where the
+                                           drain's own sign-off reads +3.9 ps
 SRAM model                                 typical corner only, with a 10% derate (section 9)
 SRAM layout                                none in the kit, 32 empty cells per copy
 FF parasitics                              the SS extraction, since the kit has one rule set

@@ -762,6 +762,17 @@ over everything except the keep-out and joins the partitions' M6 pins from
 them. The 3% static drop is shared as 1.0% in each partition and 2.0% in the
 top, since the drops of the levels add. Each SRAM is taken at 1.5 mW.
 
+East of the vertical channel the top's M5 VSS straps stop 0.56 um below
+the keep-out, short of the VSS rail on the north edge of the last row
+under it, because a via stack on that rail would come within 0.022 um of
+the keep-out's M5 obstruction. That rail then reached the grid only along
+its own M1 and M2 from the channel's straps, and a clock leaf buffer on
+that row read 5.3% of drop (run r27). The top's fill stage therefore
+extends each of those straps over the rail and gives it a copy of the
+strap's own rail via stack, ending under the keep-out's edge. The grid
+stage itself is to reach that rail when the top is next rebuilt from its
+floorplan.
+
 8 Timing
 ========
 

@@ -63,6 +63,8 @@ r27     bank        signed off           +6.0        0.0          +0.7    0     
 r27     drain       signed off           +6.7        0.0          +3.9    0         0      r26's database, new shift SDC
 r27     ECO bank    signed off           +5.1        0.0          +0.7    0         0      r26's database, new shift SDC
 r27     top         first ECO round      +15.1       0.0          -36.5   14        302    stopped twice, slew relief
+r27     top         signed off           +13.5       0.0          +5.8    14        0      79,003, 80%, fourth layout
+r27     ECO top     signed off           +13.5       0.0          +5.8    14        0      base top with the ECO bank
 ======  ==========  ===================  ==========  ===========  ======  ========  =====  ==================
 
 The records are ``r01_first_synthesis.rst`` to

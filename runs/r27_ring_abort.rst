@@ -15,11 +15,12 @@ sign-off figures are r26's. Threads are pinned as in r26: 8 for the bank
 and the top, 4 for the drain and the ECO bank. Figures are SS setup and FF
 hold in ps from the flow's own reports unless a sign-off run is named.
 
-This record is written while the run goes on. The top has not reached its
-final database: its first two layouts stopped in the first ECO round
-(sections 2 and 3), and a third, from the resize stage at 12d6a39,
-reached its final database with no routing violation; its sign-off
-has not finished. The top and the ECO top are therefore not signed off.
+The top's first two layouts stopped in the first ECO round (sections 2
+and 3). A third, from the resize stage at 12d6a39, reached its final
+database but failed on slew at two pins (section 3). The fourth, from the
+first ECO round with the slew relief mended (fc4dccf) and the VSS rail
+under the keep-out joined to its straps at fill (89d0565), gives SIGNOFF
+PASS at the top and the ECO top (sections 4 and 5).
 
 1 Ring controller
 =================
@@ -150,20 +151,138 @@ on it, and each of its six fault copies failed with its lines::
   FAIL scan_in[145] is on the west edge instead of the south
   FAIL scan_in[1] is on the south edge instead of the west
 
-Flat timing at SS (func) on the final databases reads +17.4 ps of setup
-(``u_drain/element[68]``) and fails on slew: 362.4 ps at ``slew_relief6797/A``
-on net6191, against the kit's 320 ps, 2 pins over. That net is one of the
-3 that the first ECO round's slew relief buffered, so the ECO stage's
-300 ps target was not met on it after the final extraction. This is open.
-The ECO top's sign-off run, still running, already fails ``electrical``
-on the same two pins in both modes at every corner (``slew/func/SS: 2 pins
-over; worst slew_relief6797/A 0.3624 ns (at most 0.32)``, 0.3721 ns at
-FF), so neither top can be signed off on this layout. The other flat
-sessions and the top's scan shift had not finished when this record was
-last written.
+Flat timing at SS (func) on that final database read +17.4 ps of setup
+(``u_drain/element[68]``) and failed on slew: 362.4 ps at
+``slew_relief6797/A`` on net6191, against the kit's 320 ps, 2 pins over.
+The ECO top's sign-off run failed ``electrical`` on the same two pins in
+both modes at every corner (``slew/func/SS: 2 pins over; worst
+slew_relief6797/A 0.3624 ns (at most 0.32)``, 0.3721 ns at FF), so
+neither top could be signed off on this layout (section 4).
 
-4 Verdicts so far
-=================
+4 Fourth layout: slew relief for loads at the far end
+=====================================================
+
+net6191 runs from a BUFx24 of repair at the west strip (9.5, 98.1) along
+the channel between banks 0 and 1 and up the vertical channel to its two
+loads at (190.2, 168.6) and (191.3, 169.4), about 250 um. It was not one
+of the first round's relief nets: the second round buffered it, and the
+third again, each time with the buffer beside the two loads::
+
+  slew relief on net6191: 190.2 168.9 takes no cells, buffer at 191.2 168.9
+
+The relief of a net with several loads set its buffer at the centre of
+the farther half of the loads. With all the loads together at the far
+end, that centre is the loads themselves, so the whole wire stayed on
+the driver, and the third round's own estimate after the relief read
+566.6 ps at the new buffer's input. The ECO stage now counts loads whose
+nearest one is more than half as far from the driver as the farther
+half's centre as one load, and sets their buffer halfway, as for a
+two-pin net, by the way round a partition where the halfway point takes
+no cells (fc4dccf).
+
+The change is in the ECO script that every level shares, so the ECO
+stages' keys changed at every level. The change cannot move the
+partitions' and the ECO bank's ECO databases:
+
+* The drain's first round, run again with the new script in a scratch
+  folder at 4 threads, gave a byte-identical database.
+* The bank's rounds set one relief buffer, ``slew_relief6059``, in the
+  second round, on a net of 36 loads whose nearest load stands 8.3 um
+  from the driver and whose farther half centres 47.8 um from it, so the
+  new rule does not apply. The ECO bank's rounds set none. These figures
+  are read from the final databases; the bank's rounds were not run
+  again.
+* The ECO bank's first-round log and the bank's were overwritten by runs
+  of those stages that ``make`` started on the changed keys: ``make -o``
+  on the command line does not reach the inner ``make`` of
+  ``eco-own-checks``. Both runs were stopped before they wrote a
+  database, and the databases are r27's.
+
+These databases, and the partitions' global route and fill databases
+whose keys changed in the same way (77210db, 89d0565), were then dated
+after their new keys, so that ``make`` keeps them; a build from an empty
+folder makes them with the new scripts.
+
+The top ran again from its first ECO round (``make`` on the new key, 8
+threads). The first round came out as before: the same three relief
+nets, 503 cells new, resized or moved, detailed route from 2,997
+violations to 0, +18.8 ps setup on its estimates. The second round
+treated two nets as one load each::
+
+  slew relief on net6176: 8 loads at 171 um and more from the driver, as one
+  slew relief on net6176: 92.8 192.2 takes no cells, buffer at 178.3 195.9
+  slew relief on net6191: 2 loads at 251 um and more from the driver, as one
+  slew relief on net6191: 99.8 133.4 takes no cells, buffer at 190.2 97.4
+
+Its buffers stand at the east ends of the channels between banks 0 and
+1 and between banks 1 and 2, where the ways round bank 1 meet the
+vertical channel; the channels themselves take no cells. The route
+went from 359 violations to 0. The third round found no net over the
+300 ps target on the extraction (``slew relief: 0 nets over the
+target``), sized nothing for slew, and routed from 96 violations to 0.
+The final stage's own report reads +14.5 ps of setup at SS
+(``u_result.read_pointer[0]``, on ``res_ready``'s path through a hold
+delay cell of the first round) and +5.8 ps of hold at FF, with no pin
+over the slew, capacitance or fanout limits::
+
+  u_result.read_pointer[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1369.2 1354.7   14.5 (MET)
+  u_input.g_lane[3].u_lane.enq_sum[25]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  370.2  376.0    5.8 (MET)
+
+The third layout's final stage had read +23.9 ps. In both layouts the
+second round's sizing reached +10.2 ps on the first round's extraction,
+and the third round read +24.0 ps on the second's extraction in the
+third layout against +14.6 ps in this one, so the 9.4 ps arise in the
+second round after its sizing: its relief buffers, their legalization
+and its route. The two layouts' paths were not compared.
+
+The ECO top's sign-off run on this layout passed ``electrical`` and
+failed ``ir``; the base top's run on the same layout was stopped before
+its ``ir`` check::
+
+  FAIL  ir           1 of 2 items passed, 1636 s
+          fail drop/VSS: 5.3179 % (at most 2), 37.2 mV at clkbuf_1_1__f_core_clk_vertical2_leaf_out (232.74, 197.37)
+
+Its voltage file reads the same 37.2 mV along the whole VSS rail at
+197.37 um east of the vertical channel, the north rail of the last row
+under the keep-out, and no more than 6.0 mV anywhere else. East of the
+channel pdngen ends the top's M5 VSS straps at 196.853 um, 0.56 um below
+the keep-out, where a via stack on that rail would come within 0.022 um
+of the keep-out's M5 obstruction; the VDD straps reach their rail at
+197.10 um. That rail therefore reached the grid only along its own
+18 nm M1 and M2 from the full-height straps in the vertical channel,
+35 um west of the clock leaf buffer that this layout's tree put on that
+row. The grid is the same as r26's, whose top passed ``ir`` at 0.70%;
+which cells r26 had on that row was not looked at.
+
+The fill stage now sources ``flow/accb_top/rail_feeds.tcl`` on the last
+ECO round's database (89d0565). It extends each M5 strap that ends less
+than two rows below the keep-out over the rail of its net there, and
+copies the via stack of the strap's highest rail crossing (VIA23, VIA34,
+VIA45) onto it, leaving out a stack whose metal comes within 1.5 minimum
+spacings of another net's wire on M2 to M5. A first version that kept
+0.1 um from every layer's wires left all nine out, on net3572's M4 wire
+0.049 um south of the new M4 enclosures. The script as committed joined
+all nine::
+
+  rail feeds: 9 of 9 strap ends under the keep-out joined to the rail above them
+
+The shapes end at 197.393 um, under the keep-out's south edge at
+197.415 um. The right place for this is the grid itself, so that
+pdngen's straps reach the rail; that changes the top's grid stage and
+every stage after it, and waits for the top's next rebuild. The fill
+script's change moved the partitions' fill keys: their fill stages, run
+again in scratch folders at their thread counts, gave byte-identical
+databases (bank and drain). The final stage's report is unchanged
+(+14.5 ps setup, +5.8 ps hold, no slew violator).
+
+.. image:: pictures/r27_top_final.png
+
+The picture is the final DEF of the fourth layout drawn by
+``scripts/layout_picture.py``; the README's picture of the block, from
+the same DEF, is ``pictures/r27_top_floorplan.svg``.
+
+5 Verdicts
+==========
 
 The partitions' sign-off runs read the new shift SDCs, whose case on the
 clock gates' SE pins counts as a third SDC exception. The drain's first
@@ -188,23 +307,55 @@ Check                                 Result
 ``scan-shift``, bank and drain        pass: 29 and 18 chains
 ``fourstate``, base and ECO           pass
 ``eco-check``                         pass: 29 chains, longest 390 flops
+``signoff run --record``, top         SIGNOFF PASS, 29 passed; setup +13.5 ps at SS
+                                      (``res_ready`` into ``u_result.read_pointer[0]``),
+                                      hold +5.8 ps at FF, port register skew 20.8 ps,
+                                      clock-pin slew 31.5 ps at TT, drop 0.85% (VSS),
+                                      mutants 90% and 95% (89d0565, recorded at 1ee36b0)
+``signoff run --record``, ECO top     SIGNOFF PASS, 29 passed; setup +13.5 ps, hold +5.8
+                                      ps, ``levels`` on the ECO bank's run, mutants 96.7%
+                                      and 90% (89d0565, recorded at 1ee36b0)
+``check-layout``, top                 pass: 1,568 pins checked, 17 scan pins west,
+                                      keep-out 10.0%, widest channel 10.152 um
+``check-layout-accb_top-fault``       each of the six copies fails with its lines
+``flat-timing``, func SS              pass: setup +17.4 ps at ``u_drain/element[68]``,
+                                      worst slew 292.9 ps, 0 pins over
+``flat-timing``, func FF              pass: hold +2.3 ps at
+                                      ``u_drain/g_lane[0].u_lane.value_1[49]``
+``flat-timing``, shift SS and FF      pass, with the shift SDCs as delivered
+``flat-timing-fault``                 each fault fails, the shift copy without the
+                                      clock gates' case with "52020 register clock pins
+                                      have no clock arrival"
+``scan-shift``, top                   pass: 146 chains
+``eco-own-checks``                    pass with the ECO bank: four-state, scan shift (ECO
+                                      bank 29 chains, top 146), flat timing in both modes
+                                      (setup +17.4 ps, hold +2.4 ps), layout check
+``make handoff``                      both revisions collected, 936 MB (base) and 937 MB
+                                      (ECO); ``sha256sum -c`` passes on both manifests
 CI, clean clone, empty HOME           15 passed on 1d0704b (2,365 s) and 5c55aad (2,876 s)
-                                      at 3 jobs, and on a964386 (1,633 s) at 4 jobs,
-                                      beside this run
+                                      at 3 jobs, on a964386 (1,633 s) at 4 jobs, and on
+                                      1ee36b0 (1,735 s) at 4 jobs
 ====================================  ====================================================
 
-The top's sign-off, the ECO top's, the
-flat timing in both modes with the delivered shift SDCs and its new fault,
-and the top's pin-side check with its two faults need the rebuilt top.
+The figures of the top come from the fourth layout (section 4) with the
+rail feeds; the own checks of the top ran on the same final database.
 
-5 Not done or not checked
+6 Not done or not checked
 =========================
 
-* The top and the ECO top are not signed off, and no flat timing, top
-  scan shift or top layout check has run on a top with the mend.
-* The partitions' global route stage keys changed with the shared global
-  route script at 77210db. r27 kept their databases with ``make -o`` on
-  that stage, which a plain ``make`` in this folder would route again.
+* The keys of the partitions' global route, of the partitions' and the
+  ECO bank's ECO rounds, and of their fill changed with shared scripts
+  (77210db, fc4dccf, 89d0565). Their databases are r27's, dated after
+  the new keys so that ``make`` keeps them. The drain's first ECO round
+  and the bank's and drain's fill, run again in scratch folders, gave
+  byte-identical databases; the bank's and the ECO bank's rounds and the
+  ECO bank's fill were not run again (section 4). No build from an empty
+  folder has run with these scripts.
+* The bank's and the ECO bank's first-round logs in the build folder are
+  those of the stopped runs of section 4, not of the rounds that made
+  the databases.
+* The rail feeds are added on the routed database; the grid stage does
+  not yet reach that rail (section 4).
+* The 9.4 ps of setup that the fourth layout's second round lost against
+  the third's were not traced to paths.
 * The trial detailed route of five rounds was stopped after 24 rounds.
-* The record has no picture of the top yet, since its final DEF does not
-  exist; r26's picture stays in the README.

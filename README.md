@@ -9,9 +9,9 @@ SS, 0.63 V, 100 C, as three hardened levels: the top (`accb_top`), a bank
 partition placed four times (`accb_bank`, eight 128 x 64 SRAMs each) and a
 drain partition (`accb_drain`). The chip carries 144 of these blocks.
 
-![Floorplan of the whole block](runs/pictures/r26_top_floorplan.svg)
+![Floorplan of the whole block](runs/pictures/r27_top_floorplan.svg)
 
-The picture is drawn from the top's final DEF of run r26
+The picture is drawn from the top's final DEF of run r27
 (`scripts/block_picture.py`): the four banks stacked on the west, the drain
 below the keep-out on the east, the channels between them, the top's own
 cells (shaded by density) in the west input strip, the vertical channel and
@@ -19,46 +19,35 @@ the result column east of the drain, and the pins by edge: array rows on
 the west, exponents on the north, FP64 results on the east and the ring on
 the south.
 
-## Status: release 1.0, with run r27 under way
+## Status: run r27, every level of both revisions signed off again
 
 Release 1.0 (run r26, `runs/r26_release.rst`) signed off every level of
 both revisions. Since then the ring controller answers ABORTED where a
 core reset comes between one and two ring periods before an accepted
 request's response (0a550d4), the shift-mode SDCs time the registers
 behind clock gates (6cd43fb), and the layout check holds every level's
-pins to their edges (01f8b0c). The ring controller is in the top, so the
-top is rebuilt in run r27, in which every level is signed off again.
+pins to their edges (01f8b0c). The top was rebuilt with the mend in run
+r27 (`runs/r27_ring_abort.rst`), and every level of both revisions gives
+SIGNOFF PASS again, with the locked limits compared.
 
-- **Bank and drain: signed off again (r27).** Their databases were built
-  again in the r27 folder from r26's stage inputs, and their sign-off runs
-  at e0ca319 give SIGNOFF PASS with the new shift SDCs (bank 29 checks,
-  drain 28, `lock` compared).
-- **Top and ECO top: not signed off at this commit.** Their figures below
-  are r26's, of the RTL before the mend. The rebuilt top's global route
-  now goes on with the 14 gcells over capacity that fifty rounds leave at
-  the drain's north-east corner (77210db), and its detailed route ended
-  with no violation. Its first ECO round stopped twice on about 250 and
-  300 routing violations around buffers that it set on the long scan
-  inputs of banks 2 and 3, so those nets are now buffered after global
-  placement (12d6a39). The third layout of the top routed with no
-  violation through its three ECO rounds, and its final stage reads
-  +23.9 ps setup at SS and +5.8 ps hold at FF on its own extraction. Its
-  layout check passes (1,568 pins on their edges, 17 scan pins west) and
-  fails on each of its six faults; flat timing at SS reads +17.4 ps setup
-  but fails on slew (362.4 ps at `slew_relief6797/A`, 2 pins over
-  320 ps), which is open and which the ECO top's sign-off run fails in
-  `electrical` too; its sign-off runs, the other flat sessions
-  and scan shift had not finished at this commit
-  (`runs/r27_ring_abort.rst`, section 3).
-- **ECO bank: signed off again (r27).** Built again from r26's inputs, with
-  the new shift SDC its sign-off run gives SIGNOFF PASS (30 checks, `lock`
-  compared).
-- **Own checks:** the partitions' layout checks (pin sides among them,
-  with the drain's faults), scan shift, four-state simulation of both
-  revisions and the ECO check pass on r27's partitions. The top's
-  layout check with its faults passes on the rebuilt top; the flat timing
-  with the delivered shift SDCs and the top's scan shift are still to
-  run to the end.
+- **Bank, drain and ECO bank (r27).** Their databases were built again in
+  the r27 folder from r26's stage inputs, and their sign-off runs at
+  e0ca319 and a5ddfb6 give SIGNOFF PASS with the new shift SDCs (bank 29
+  checks, drain 28, ECO bank 30).
+- **Top and ECO top (r27, 1ee36b0).** The top's fourth layout gives
+  SIGNOFF PASS at both revisions (29 checks each): setup +13.5 ps at SS,
+  hold +5.8 ps at FF. On the way the ECO stage's slew relief now counts
+  loads that all stand at a net's far end as one load and buffers them
+  halfway (fc4dccf), which cleared the two pins at 362 ps of the third
+  layout, and the fill stage joins the VSS rail under the keep-out to its
+  M5 straps (89d0565), which cleared a 5.3% drop on that rail.
+- **Own checks (r27).** Layout checks with pin sides at every level and
+  their faults, scan shift at every level (top 146 chains), four-state
+  simulation of both revisions, the ECO check, and flat timing in both
+  modes with the delivered shift SDCs and its faults pass; flat setup at
+  SS is +17.4 ps and flat hold at FF +2.3 ps. The ECO revision's own
+  checks (`make eco-own-checks`) pass on the same top with the ECO bank,
+  and `make handoff` collects both revisions.
 
 ## Targets and results
 
@@ -67,7 +56,8 @@ build of both revisions (commit f203e46; the ECO revision's make rule at
 0cb1f16). Its partitions are byte-identical to r23's. r27 builds the
 partitions again from r26's stage inputs, with r26's sign-off figures, in
 a build folder of 89e252f that the later commits follow, and rebuilds the
-top (`runs/index.rst`). Figures marked as
+top; the top's figures are those of its fourth layout, built at 89d0565
+and recorded at 1ee36b0 (`runs/index.rst`). Figures marked as
 estimates rest on the SRAM's typical-corner model, with a 10% derate, or on
 its assumed 1.5 mW (integration notes, section 9).
 
@@ -75,28 +65,28 @@ its assumed 1.5 mW (integration notes, section 9).
 |---|---|---|---|
 | Sign-off, drain | SIGNOFF PASS | PASS, 28 checks; setup +6.7 ps (SS), hold +3.9 ps (FF) | r27 |
 | Sign-off, bank | SIGNOFF PASS | PASS, 29 checks; setup +6.0 ps, hold +0.7 ps (estimates) | r27 |
-| Sign-off, top | SIGNOFF PASS | not signed off since the mend; r26, before it: PASS, 29 checks; setup +9.9 ps, hold +5.3 ps | r26 |
+| Sign-off, top | SIGNOFF PASS | PASS, 29 checks; setup +13.5 ps (SS, `res_ready` into `u_result.read_pointer[0]`), hold +5.8 ps (FF) | r27 (1ee36b0) |
 | Sign-off, ECO bank | SIGNOFF PASS | PASS, 30 checks, the [frozen] table against the base bank and the cell goal among them; setup +5.1 ps, hold +0.7 ps (estimates) | r27 |
-| Sign-off, ECO top | SIGNOFF PASS | not signed off since the mend; r26, before it: PASS, 29 checks, `levels` on the ECO bank's run among them; setup +9.9 ps, hold +5.3 ps | r26 |
-| Flat timing across the levels | setup, hold >= 0 | estimates: setup +0.2 ps (func, SS, `exp_valid` into `exp_ready_reg`), hold +3.9 ps (FF); shift mode passes | r26 |
-| Slew at partition pins, flat | <= 320 ps | 293.8 ps at `u_bank2/scan_in[25]`, 0 pins over, capacitance within limits | r26 |
-| Port register skew (every corner) | <= 44.4 ps | top 27.8 ps, bank 24.5 ps, drain 14.5 ps | r26 |
-| Clock-pin slew at typical | <= 60 ps | top 52.1 ps, bank 46.6 ps, drain 48.7 ps | r26 |
-| Static IR drop | <= 3% (1% per partition, 2% top) | top 0.70%, bank 0.93% (estimate), drain 0.31% | r26 |
-| Routing violations, DRC, LVS | 0 | 0, 0, LVS passes at every level | r26 |
-| Sustained throughput | >= 900 rows per 1,000 cycles | 912 (base), 911 (ECO) | bench `workload`, r26 |
-| Drain time | <= 560 cycles | 544 | bench `workload`, r26 |
+| Sign-off, ECO top | SIGNOFF PASS | PASS, 29 checks, `levels` on the ECO bank's run among them; setup +13.5 ps, hold +5.8 ps | r27 (1ee36b0) |
+| Flat timing across the levels | setup, hold >= 0 | estimates: setup +17.4 ps (func, SS, at `u_drain/element[68]`), hold +2.3 ps (FF, at `u_drain/g_lane[0].u_lane.value_1[49]`); shift mode passes with the delivered shift SDCs | r27 |
+| Slew at partition pins, flat | <= 320 ps | 292.9 ps at `u_bank3/drain_start`, 0 pins over at any cell pin, capacitance within limits | r27 |
+| Port register skew (every corner) | <= 44.4 ps | top 20.8 ps (r27), bank 24.5 ps, drain 14.5 ps (r26) | r26, r27 |
+| Clock-pin slew at typical | <= 60 ps | top 31.5 ps (r27), bank 46.6 ps, drain 48.7 ps (r26) | r26, r27 |
+| Static IR drop | <= 3% (1% per partition, 2% top) | top 0.85% (r27), bank 0.93% (estimate), drain 0.31% (r26) | r26, r27 |
+| Routing violations, DRC, LVS | 0 | 0, 0, LVS passes at every level | r26, r27 (top) |
+| Sustained throughput | >= 900 rows per 1,000 cycles | 912 (base), 911 (ECO) | bench `workload`, r27 |
+| Drain time | <= 560 cycles | 544 | bench `workload`, r27 |
 | ECO merge wait | <= 17 cycles | 17 | ECO bench, r26 |
 | ECO cells added or moved | <= 200 | 51 added, 0 moved, 4 resized, 1 removed; pins, clock nets and chains kept (`make eco-check`) | r26 |
 | Coverage, lines and branches | >= 90% | 100%, 100% at every level of both revisions | r26 |
-| Mutants | bars of each level | pass at every level (top 90.0%, 95.0%; bank 90.0%, 85.0%; drain 93.3%, 95.0%; ECO bank 93.3%, 85.0%; ECO top 96.7%, 95.0%) | r26 |
+| Mutants | bars of each level | pass at every level (top 90.0%, 95.0% and ECO top 96.7%, 90.0% in r27; bank 90.0%, 85.0%; drain 93.3%, 95.0%; ECO bank 93.3%, 85.0% in r26) | r26, r27 |
 | Bank utilization, placed (final) | 52% +- 1 | 52.3% (58.2%) | r26 |
 | Drain utilization, placed (final) | 58% +- 1 | 58.6% (64.3%) | r26 |
 | Outline | bank <= 17,057, drain <= 7,609, die <= 98,725 um2 | 17,056.3, 7,608.7, 98,724.1 um2 | r26 |
 | Cells, synthesized | planned 194,000 (first estimate 121,000) | 193,983 | r23 |
-| Scan chains | <= 395 flops (bank), <= 400 | every chain shifts: bank 29 chains of at most 390 flops, drain 18, top 146 with the partitions' | `scan-shift` r26 |
-| SLVT share | <= 28% of cells | top 0.3%, bank 0.1%, drain 2.3% | r26 |
-| Channels between partitions | <= 12 um | 10.152 um | r26 |
+| Scan chains | <= 395 flops (bank), <= 400 | every chain shifts: bank 29 chains of at most 390 flops, drain 18, top 146 with the partitions' | `scan-shift` r27 |
+| SLVT share | <= 28% of cells | top 0.3% (r27), bank 0.1%, drain 2.3% | r26, r27 |
+| Channels between partitions | <= 12 um | 10.152 um | r27 |
 
 ## Size
 
@@ -139,7 +129,7 @@ padded or cut.
   four-state simulation with the ECO bank).
 - Hand-off: `make handoff` collects GDS, partition abstracts and timing
   models, netlists, extractions, mode constraints and routed databases of
-  both revisions, with a manifest (r26: 939 and 940 MB, both manifests
+  both revisions, with a manifest (r27: 936 and 937 MB, both manifests
   check); integration notes in `doc/integration.rst`.
 - An accepted ring request with a core reset more than one ring period
   after it and more than one before its response is answered ABORTED
@@ -151,6 +141,10 @@ padded or cut.
 - Pin sides of every level in the layout check of `make signoff` and in
   CI (01f8b0c, `doc/checks.rst`), with the top's own scan ports on the
   west edge where their chain ends there.
+- The ECO stage's slew relief buffers loads that all stand at a net's far
+  end halfway to them (fc4dccf), and the fill stage joins the top's VSS
+  rail under the keep-out to its straps (89d0565); both were met on the
+  way to r27's sign-off (`runs/r27_ring_abort.rst`, section 4).
 - Own checks of the final databases, each seen to fail on a bad input
   (`doc/checks.rst`). The run history is in `runs/index.rst`.
 
@@ -166,15 +160,26 @@ padded or cut.
   request has no response, which is stricter than the ring rules: a
   stream of eight or more back-to-back requests fails it on a correct
   design (verification plan, section 1). No run sends such a stream.
-- The partitions' global route stage key changed with the global route
-  script at 77210db, which changes only the top's setting; r27 keeps the
-  partitions' databases with `make -o` on that stage, so a plain `make`
-  in the r27 folder would route them again.
-- Flat setup at SS passes by 0.2 ps at `exp_ready_reg`, where the top's
-  own sign-off reads +9.9 ps: across the levels the port budgets count
-  from a mean clock arrival that the partitions' later registers move
-  10.8 ps later (r26 record, section 5). The flow keeps its setup margin
-  on the top's own reference.
+- r27's build folder keeps databases under keys that shared-script edits
+  changed: the partitions' global route (77210db), the partitions' and
+  the ECO bank's ECO rounds (fc4dccf) and fill (89d0565). They were dated
+  after their new keys so that `make` keeps them. Run again in scratch
+  folders, the drain's ECO round and the bank's and drain's fill gave
+  byte-identical databases. The bank's and the ECO bank's ECO rounds and
+  the ECO bank's fill were not run again: the changed relief rule does
+  not apply to the one net that those rounds buffered, and the fill
+  script's change adds only the top's rail feeds (r27 record, section
+  4). A build from an empty folder makes them with the new scripts; none
+  has been run since r26.
+- The top's grid leaves the VSS rail under the keep-out without a via
+  to its straps, and the fill stage adds them on the routed database
+  (89d0565). The grid stage should reach that rail itself; that changes
+  every stage of the top and waits for its next rebuild.
+- The top's edge buffering after global placement (12d6a39) repeats in
+  its "feeds" loop the driver and load split of the edge-net loop above
+  it, and its 1.08 um spacing of feed buffers is a target that a blocked
+  stretch of the column can move. Folding the loops changes the top's
+  resize stage and waits for its next rebuild.
 - The duplicate finder pairs `net_pins` of `flow/lib/eco_revision.tcl`
   with the ECO round's; `flow/lib/dplace.tcl` repeats the body of the
   common legalization with a wider reach; the escaped-bracket instance
@@ -203,9 +208,9 @@ the floorplan and scan target check on the placed bank with its failure
 on a turned SRAM, and the pin-side check of the drain's pin stage and the
 top's pin plan, each with its failure on a pin sent to the wrong edge. A
 run of `.ci/run` on a clean clone with an empty HOME passed on commit
-a964386 (`ci: 15 passed, 0 failed`, 1,633 s) with `CI_JOBS=4` beside the
-r27 layout run, as it had on 1d0704b and 5c55aad at three jobs; the
-commit after a964386 changes only this README and the r27 record. On an idle machine the eleven steps of
+1ee36b0 (`ci: 15 passed, 0 failed`, 1,735 s) with `CI_JOBS=4` beside the
+ECO revision's own checks, as it had on a964386 (1,633 s); the commits
+after 1ee36b0 change only documents and run records. On an idle machine the eleven steps of
 4418f9c took 825 s at five jobs. The default of ten jobs has not been
 timed.
 
