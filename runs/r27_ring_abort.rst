@@ -164,9 +164,10 @@ neither top could be signed off on this layout (section 4).
 
 net6191 runs from a BUFx24 of repair at the west strip (9.5, 98.1) along
 the channel between banks 0 and 1 and up the vertical channel to its two
-loads at (190.2, 168.6) and (191.3, 169.4), about 250 um. It was not one
-of the first round's relief nets: the second round buffered it, and the
-third again, each time with the buffer beside the two loads::
+loads at (190.2, 168.6) and (191.3, 169.4), about 250 um. In the third
+layout it was not one of the first round's relief nets: the second round
+buffered it, and the third again, each time with the buffer beside the
+two loads::
 
   slew relief on net6191: 190.2 168.9 takes no cells, buffer at 191.2 168.9
 
@@ -192,11 +193,11 @@ partitions' and the ECO bank's ECO databases:
   new rule does not apply. The ECO bank's rounds set none. These figures
   are read from the final databases; the bank's rounds were not run
   again.
-* The ECO bank's first-round log and the bank's were overwritten by runs
-  of those stages that ``make`` started on the changed keys: ``make -o``
-  on the command line does not reach the inner ``make`` of
-  ``eco-own-checks``. Both runs were stopped before they wrote a
-  database, and the databases are r27's.
+* The bank's first-round log and the ECO bank's first- and second-round
+  logs were overwritten by runs of those stages that ``make`` started on
+  the changed keys: ``make -o`` on the command line does not reach the
+  inner ``make`` of ``eco-own-checks``. Each run was stopped before it
+  wrote a database, and the databases are r27's.
 
 These databases, and the partitions' global route and fill databases
 whose keys changed in the same way (77210db, 89d0565), were then dated
@@ -260,8 +261,9 @@ than two rows below the keep-out over the rail of its net there, and
 copies the via stack of the strap's highest rail crossing (VIA23, VIA34,
 VIA45) onto it, leaving out a stack whose metal comes within 1.5 minimum
 spacings of another net's wire on M2 to M5. A first version that kept
-0.1 um from every layer's wires left all nine out, on net3572's M4 wire
-0.049 um south of the new M4 enclosures. The script as committed joined
+0.1 um from every layer's wires left all nine out, six of them on
+net3572's M4 wire 0.049 um south of the new M4 enclosures and three on
+M2 and M3 wires. The script as committed joined
 all nine::
 
   rail feeds: 9 of 9 strap ends under the keep-out joined to the rail above them
