@@ -109,9 +109,8 @@ proc rail_feeds {} {
         set top -1
         foreach via $vias {
           lassign [$via getViaXY] vx vy
-          set tech_via [expr {[$via getBlockVia] ne "NULL" ? [[$via getBlockVia] getTechVia] : [$via getTechVia]}]
-          set bottom [expr {[$via getBlockVia] ne "NULL" ? [[$via getBlockVia] getBottomLayer] : [$tech_via getBottomLayer]}]
-          if {$vx == $x && $vy < $sy1 && $vy > $top && [$bottom getName] eq "M2"} {
+          set definition [expr {[$via getBlockVia] ne "NULL" ? [$via getBlockVia] : [$via getTechVia]}]
+          if {$vx == $x && $vy < $sy1 && $vy > $top && [[$definition getBottomLayer] getName] eq "M2"} {
             set top $vy
           }
         }
@@ -173,12 +172,9 @@ proc rail_feeds {} {
             continue
           }
           odb::dbSBox_create $swire [$strap getTechLayer] {*}$extension [$strap getWireShapeType]
+          # Every via of the stack is pdngen's block via (checked above).
           foreach via $stack {
-            if {[$via getBlockVia] ne "NULL"} {
-              odb::dbSBox_create $swire [$via getBlockVia] $x $y [$via getWireShapeType]
-            } else {
-              odb::dbSBox_create $swire [$via getTechVia] $x $y [$via getWireShapeType]
-            }
+            odb::dbSBox_create $swire [$via getBlockVia] $x $y [$via getWireShapeType]
           }
           incr added
         }
