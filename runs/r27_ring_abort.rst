@@ -275,7 +275,11 @@ every stage after it, and waits for the top's next rebuild. The fill
 script's change moved the partitions' fill keys: their fill stages, run
 again in scratch folders at their thread counts, gave byte-identical
 databases (bank and drain). The final stage's report is unchanged
-(+14.5 ps setup, +5.8 ps hold, no slew violator).
+(+14.5 ps setup, +5.8 ps hold, no slew violator). A later edit of the
+script took out a branch for vias other than pdngen's, which its own
+check made dead (77754c5); the top's fill stage, run again with it, gave
+a byte-identical database, so the final database and its sign-off
+stand.
 
 .. image:: pictures/r27_top_final.png
 

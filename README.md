@@ -208,10 +208,10 @@ the floorplan and scan target check on the placed bank with its failure
 on a turned SRAM, and the pin-side check of the drain's pin stage and the
 top's pin plan, each with its failure on a pin sent to the wrong edge. A
 run of `.ci/run` on a clean clone with an empty HOME passed on commit
-30bcabb (`ci: 15 passed, 0 failed`, 1,227 s) with `CI_JOBS=6` on an
-otherwise idle machine, and on 1ee36b0 (1,735 s) with `CI_JOBS=4` beside
-the ECO revision's own checks; the commit after 30bcabb changes only this
-README. On an idle machine the eleven steps of
+77754c5 (`ci: 15 passed, 0 failed`, 1,107 s) and on 30bcabb (1,227 s),
+each with `CI_JOBS=6` on an otherwise idle machine, and on 1ee36b0
+(1,735 s) with `CI_JOBS=4` beside the ECO revision's own checks; the
+commit after 77754c5 changes only this README and the r27 record. On an idle machine the eleven steps of
 4418f9c took 825 s at five jobs. The default of ten jobs has not been
 timed.
 
